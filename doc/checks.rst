@@ -62,6 +62,17 @@ have been seen open.
 The check leaves out data outputs, which may be unknown until first loaded, and resets in mid-traffic,
 which the top-level bench covers.
 
+Equivalence of the pick rewrite
+-------------------------------
+
+The channel queue's pick was split by ``fill_busy`` to shorten the path from the decode unit's fill
+register. ``make pick-equiv`` (``mk/equiv.mk``, ``formal/queue_pick_equiv.ys``) takes the queue as it
+stood at commit ``dc135a4`` from git and the current queue, and proves with Yosys (``equiv_make``,
+``equiv_simple -seq 2``, ``equiv_induct -seq 2``, ``equiv_status -assert``) that every register and
+output of the two is equal. It needs that commit in the clone. ``make equiv-selftest`` runs the same
+proof on a copy whose fill-busy candidate lets write entries through, and passes only when the proof
+fails there (43 unproven cells).
+
 Scan shift simulation
 ---------------------
 

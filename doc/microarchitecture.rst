@@ -172,6 +172,10 @@ Channel internals
   cycle with no fill to macro A or B. The pick takes the oldest eligible row hit, else the oldest
   eligible entry. A counter of picks that passed over an eligible oldest entry forces that entry at 8.
   The pick needs the output register free or leaving; a write holds it for two transfers.
+  Because the fill signals come from the decode unit's register across the die, the pick is found
+  twice in parallel, once as if a fill were on and once as if none were, and the fill only selects
+  between the two results. This is the same function as masking the write entries first
+  (``make pick-equiv`` proves the queue's registers and outputs equal to the earlier form).
 * Read-return slots: a 64-bit free vector, a slot reserved at the pick of a read and freed when its
   second DRS beat leaves; per slot the tid and two received-beat bits. A beat for a free slot or a
   beat already received is dropped with ``err_return``. When both beats are in, the slot enters a

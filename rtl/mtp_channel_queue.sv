@@ -91,13 +91,19 @@ module mtp_channel_queue #(
   logic             enq_hit;
 
   logic             fill_busy;
-  logic [DEPTH-1:0] eligible;
-  logic [DEPTH-1:0] hit_eligible;
+  logic [DEPTH-1:0] eligible_free [2];
+  logic [DEPTH-1:0] hit_eligible_free [2];
+  logic [DEPTH-1:0] oldest_hit_free [2];
+  logic [DEPTH-1:0] oldest_eligible_free [2];
+  logic [1:0]       any_eligible_free;
+  logic [1:0]       oldest_can_go_free;
+  logic [1:0]       any_hit_free;
   logic [DEPTH-1:0] oldest;
   logic [DEPTH-1:0] oldest_hit;
   logic [DEPTH-1:0] oldest_eligible;
   logic [DEPTH-1:0] pick;
   logic             any_eligible;
+  logic             any_hit;
   logic             oldest_can_go;
   logic             force_oldest;
   logic             fire;
@@ -158,27 +164,44 @@ module mtp_channel_queue #(
   end
 
   // Choose the eligible entries
+  // A fill into the write-data macros holds back every write entry in that cycle. The candidates
+  // are found for both values of fill_busy in parallel (index 1: a fill is on), and fill_busy,
+  // which comes from the decode unit's fill register across the die, only selects between them.
+  // The result is the same as applying fill_busy to each entry first.
   assign fill_busy = fill0_valid | fill1_valid;
 
   always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (entry_write[entry]) begin
-        eligible[entry] = entry_valid[entry] & entry_ready[entry] & ~fill_busy;
-      end else begin
-        eligible[entry] = entry_valid[entry] & return_slot_any;
+    for (int busy = 0; busy < 2; busy++) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (entry_write[entry]) begin
+          eligible_free[busy][entry] = entry_valid[entry] & entry_ready[entry] & (busy == 0);
+        end else begin
+          eligible_free[busy][entry] = entry_valid[entry] & return_slot_any;
+        end
       end
     end
   end
 
-  assign hit_eligible = eligible & entry_hit;
-
   // Pick the oldest row hit, else the oldest eligible entry. The oldest entry goes first once
   // it has been passed over STARVE_LIMIT times and can issue.
   assign oldest = oldest_of(entry_valid, pair_low_older);
-  assign oldest_hit = oldest_of(hit_eligible, pair_low_older);
-  assign oldest_eligible = oldest_of(eligible, pair_low_older);
-  assign any_eligible = |eligible;
-  assign oldest_can_go = |(oldest & eligible);
+
+  always_comb begin
+    for (int busy = 0; busy < 2; busy++) begin
+      hit_eligible_free[busy] = eligible_free[busy] & entry_hit;
+      oldest_hit_free[busy] = oldest_of(hit_eligible_free[busy], pair_low_older);
+      oldest_eligible_free[busy] = oldest_of(eligible_free[busy], pair_low_older);
+      any_eligible_free[busy] = |eligible_free[busy];
+      any_hit_free[busy] = |hit_eligible_free[busy];
+      oldest_can_go_free[busy] = |(oldest & eligible_free[busy]);
+    end
+  end
+
+  assign oldest_hit = fill_busy ? oldest_hit_free[1] : oldest_hit_free[0];
+  assign oldest_eligible = fill_busy ? oldest_eligible_free[1] : oldest_eligible_free[0];
+  assign any_eligible = fill_busy ? any_eligible_free[1] : any_eligible_free[0];
+  assign any_hit = fill_busy ? any_hit_free[1] : any_hit_free[0];
+  assign oldest_can_go = fill_busy ? oldest_can_go_free[1] : oldest_can_go_free[0];
   assign at_limit = passed_count == COUNT_W'(STARVE_LIMIT);
   assign force_oldest = at_limit & oldest_can_go;
 
@@ -186,8 +209,8 @@ module mtp_channel_queue #(
   // slot are found in parallel, so the wide fanout of the pick stays off the hit-flag and
   // macro-address paths.
   assign choose_oldest = force_oldest;
-  assign choose_hit = ~force_oldest & (|hit_eligible);
-  assign choose_eligible = ~force_oldest & ~(|hit_eligible);
+  assign choose_hit = ~force_oldest & any_hit;
+  assign choose_eligible = ~force_oldest & ~any_hit;
   assign pick = ({DEPTH{choose_oldest}} & oldest) | ({DEPTH{choose_hit}} & oldest_hit) | ({DEPTH{choose_eligible}} & oldest_eligible);
 
   assign fire = any_eligible & ~pick_valid & out_free;
@@ -208,30 +231,50 @@ module mtp_channel_queue #(
     end
   end
 
-  // Read the write data at the pick, and reserve a return slot for a read
+  // Read the write data at the pick, and reserve a return slot for a read. The write flag and
+  // slot of the pick are found for both values of fill_busy too, so that fill_busy reaches the
+  // read buffer's reservation through one select.
   always_comb begin
     logic [5:0] slot_oldest;
-    logic [5:0] slot_hit;
-    logic [5:0] slot_eligible;
+    logic [5:0] slot_hit [2];
+    logic [5:0] slot_eligible [2];
     logic       write_oldest;
-    logic       write_hit;
-    logic       write_eligible;
+    logic [1:0] write_hit;
+    logic [1:0] write_eligible;
+    logic [1:0] force_free;
+    logic [5:0] read_slot_free [2];
+    logic [1:0] steered_write_free;
     slot_oldest = '0;
-    slot_hit = '0;
-    slot_eligible = '0;
     write_oldest = 1'b0;
-    write_hit = 1'b0;
-    write_eligible = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       slot_oldest = slot_oldest | ({6{oldest[entry]}} & entry_wslot[entry]);
-      slot_hit = slot_hit | ({6{oldest_hit[entry]}} & entry_wslot[entry]);
-      slot_eligible = slot_eligible | ({6{oldest_eligible[entry]}} & entry_wslot[entry]);
       write_oldest = write_oldest | (oldest[entry] & entry_write[entry]);
-      write_hit = write_hit | (oldest_hit[entry] & entry_write[entry]);
-      write_eligible = write_eligible | (oldest_eligible[entry] & entry_write[entry]);
     end
-    read_slot = ({6{choose_oldest}} & slot_oldest) | ({6{choose_hit}} & slot_hit) | ({6{choose_eligible}} & slot_eligible);
-    steered_write = (choose_oldest & write_oldest) | (choose_hit & write_hit) | (choose_eligible & write_eligible);
+    for (int busy = 0; busy < 2; busy++) begin
+      slot_hit[busy] = '0;
+      slot_eligible[busy] = '0;
+      write_hit[busy] = 1'b0;
+      write_eligible[busy] = 1'b0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        slot_hit[busy] = slot_hit[busy] | ({6{oldest_hit_free[busy][entry]}} & entry_wslot[entry]);
+        slot_eligible[busy] = slot_eligible[busy] | ({6{oldest_eligible_free[busy][entry]}} & entry_wslot[entry]);
+        write_hit[busy] = write_hit[busy] | (oldest_hit_free[busy][entry] & entry_write[entry]);
+        write_eligible[busy] = write_eligible[busy] | (oldest_eligible_free[busy][entry] & entry_write[entry]);
+      end
+      force_free[busy] = at_limit & oldest_can_go_free[busy];
+      if (force_free[busy]) begin
+        read_slot_free[busy] = slot_oldest;
+        steered_write_free[busy] = write_oldest;
+      end else if (any_hit_free[busy]) begin
+        read_slot_free[busy] = slot_hit[busy];
+        steered_write_free[busy] = write_hit[busy];
+      end else begin
+        read_slot_free[busy] = slot_eligible[busy];
+        steered_write_free[busy] = write_eligible[busy];
+      end
+    end
+    read_slot = fill_busy ? read_slot_free[1] : read_slot_free[0];
+    steered_write = fill_busy ? steered_write_free[1] : steered_write_free[0];
   end
 
   assign read_valid = fire & steered_write;
