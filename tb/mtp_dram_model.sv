@@ -7,6 +7,7 @@ module mtp_dram_model #(
   input  logic [63:0]  seed,
   input  int           ready_percent,
   input  logic         hold_ready_low,
+  input  int           held_limit,
   input  logic         refresh_enable,
   input  logic         stray_return,
   input  logic         duplicate_return,
@@ -303,7 +304,9 @@ module mtp_dram_model #(
         end
       end
 
-      cmd_ready <= !hold_ready_low && refresh_left == 0 && int'(next_random() % 100) < ready_percent;
+      // While ready is held low, still take commands until the count reaches held_limit
+      cmd_ready <= (!hold_ready_low || commands < held_limit) && refresh_left == 0
+                   && int'(next_random() % 100) < ready_percent;
     end
   end
 

@@ -179,6 +179,7 @@ module mtp_tb;
   logic drs_take_one_beat;
   int channel_ready_percent [2];
   logic channel_hold_low [2];
+  int channel_held_limit [2];
   logic channel_refresh [2];
   int return_delay_min;
   int return_delay_max;
@@ -205,7 +206,8 @@ module mtp_tb;
 
   mtp_dram_model #(.CHANNEL(0)) u_dram0 (
     .clk(clk), .reset(dram0_reset), .seed(seed ^ 64'hA5), .ready_percent(channel_ready_percent[0]),
-    .hold_ready_low(channel_hold_low[0]), .refresh_enable(channel_refresh[0]), .stray_return(stray_return[0]),
+    .hold_ready_low(channel_hold_low[0]), .held_limit(channel_held_limit[0]),
+    .refresh_enable(channel_refresh[0]), .stray_return(stray_return[0]),
     .duplicate_return(duplicate_return[0]), .hold_returns(hold_returns[0]), .beat0_first(beat0_first[0]),
     .return_delay_min(return_delay_min), .return_delay_max(return_delay_max),
     .cmd_valid(ch0_cmd_valid), .cmd_ready(ch0_cmd_ready), .cmd_op(ch0_cmd_op),
@@ -220,7 +222,8 @@ module mtp_tb;
 
   mtp_dram_model #(.CHANNEL(1)) u_dram1 (
     .clk(clk), .reset(dram1_reset), .seed(seed ^ 64'h5A00), .ready_percent(channel_ready_percent[1]),
-    .hold_ready_low(channel_hold_low[1]), .refresh_enable(channel_refresh[1]), .stray_return(stray_return[1]),
+    .hold_ready_low(channel_hold_low[1]), .held_limit(channel_held_limit[1]),
+    .refresh_enable(channel_refresh[1]), .stray_return(stray_return[1]),
     .duplicate_return(duplicate_return[1]), .hold_returns(hold_returns[1]), .beat0_first(beat0_first[1]),
     .return_delay_min(return_delay_min), .return_delay_max(return_delay_max),
     .cmd_valid(ch1_cmd_valid), .cmd_ready(ch1_cmd_ready), .cmd_op(ch1_cmd_op),
@@ -887,6 +890,7 @@ module mtp_tb;
   // DRAM commands against the requests
 
   logic command_open [2];
+  logic command_activate [2];
   logic [255:0] command_data [2];
   logic [31:0] command_byte_en [2];
   logic command_poison [2];
@@ -895,12 +899,28 @@ module mtp_tb;
   int channel_commands [2];
   int tag_command_number [65536];
 
+  // Open-row table as the scheduler keeps it: the row of the last command to each bank
+  logic scheduler_open [2][32];
+  logic [17:0] scheduler_row [2][32];
+  int order_checks;
+  int order_messages;
+
+  function automatic logic scheduler_hit(input logic channel, input logic [27:0] cla);
+    return scheduler_open[channel][cla[9:5]] && scheduler_row[channel][cla[9:5]] == cla[27:10];
+  endfunction
+
+  function automatic void order_fail(input string message);
+    if (order_messages < 10) fail(message);
+    else errors++;
+    order_messages++;
+  endfunction
+
   function automatic logic same_key(input int tag, input logic channel, input logic [27:0] cla);
     return tag_channel[tag] == channel && tag_cla[tag] == cla;
   endfunction
 
-  function automatic void match_command(input logic channel, input logic write, input logic [4:0] bank,
-                                        input logic [17:0] row, input logic [4:0] column,
+  function automatic void match_command(input logic channel, input logic write, input logic activate,
+                                        input logic [4:0] bank, input logic [17:0] row, input logic [4:0] column,
                                         input logic [511:0] data, input logic [63:0] byte_en,
                                         input logic poison);
     int best;
@@ -945,6 +965,25 @@ module mtp_tb;
                        channel, kind_name(write), best, tag_cycle[best], tag, tag_cycle[tag]));
     end
 
+    // The pick takes the oldest eligible row hit, else the oldest eligible entry, and a forced pick
+    // takes the oldest entry. A queued read is always eligible, because a channel has 64 read-return
+    // slots and at most 48 reads outstanding. So when a command leaves, no older read of its channel
+    // may still wait that is a row hit, and none at all when the command is a row miss. An older
+    // request is always queued before a younger one, and commands leave in the order of their picks.
+    foreach (active_tags[index]) begin
+      tag = active_tags[index];
+      if (tag != best && tag_read[tag] && tag_dram[tag] && !tag_force_local[tag] && !tag_cmd_seen[tag]
+          && tag_channel[tag] == channel && tag_cycle[tag] < tag_cycle[best] && certain(tag) && certain(best)) begin
+        order_checks++;
+        if (activate)
+          order_fail($sformatf("ch%0d row-miss %s for tag 0x%04h (cycle %0d) issued while older read tag 0x%04h (cycle %0d) still waits",
+                               channel, kind_name(write), best, tag_cycle[best], tag, tag_cycle[tag]));
+        else if (scheduler_hit(channel, tag_cla[tag]))
+          order_fail($sformatf("ch%0d %s for tag 0x%04h (cycle %0d) issued before older row-hit read tag 0x%04h (cycle %0d, bank %0d)",
+                               channel, kind_name(write), best, tag_cycle[best], tag, tag_cycle[tag], tag_cla[tag][9:5]));
+      end
+    end
+
     tag_cmd_seen[best] = 1'b1;
     tag_latency[best] = int'(command_offered_edge[channel] - tag_cycle[best] - 1);
     channel_commands[channel]++;
@@ -966,12 +1005,13 @@ module mtp_tb;
   endfunction
 
   task automatic command_monitor(input int channel, input logic valid, input logic ready, input logic op,
-                                 input logic [4:0] bank, input logic [17:0] row, input logic [4:0] column,
+                                 input logic activate, input logic [4:0] bank, input logic [17:0] row, input logic [4:0] column,
                                  input logic [255:0] data, input logic [31:0] byte_en, input logic poison,
                                  input logic in_reset);
     if (in_reset) begin
       command_open[channel] = 1'b0;
       command_offered[channel] = 1'b0;
+      for (int index = 0; index < 32; index++) scheduler_open[channel][index] = 1'b0;
       return;
     end
     if (valid === 1'b1 && !command_offered[channel] && !command_open[channel]) command_offered_edge[channel] = cycle;
@@ -979,27 +1019,32 @@ module mtp_tb;
     if (valid !== 1'b1 || ready !== 1'b1) return;
     if (!command_open[channel]) begin
       if (op == 1'b0) begin
-        match_command(channel[0], 1'b0, bank, row, column, '0, '0, 1'b0);
+        match_command(channel[0], 1'b0, activate, bank, row, column, '0, '0, 1'b0);
+        scheduler_open[channel][bank] = 1'b1;
+        scheduler_row[channel][bank] = row;
       end else begin
         command_open[channel] = 1'b1;
+        command_activate[channel] = activate;
         command_data[channel] = data;
         command_byte_en[channel] = byte_en;
         command_poison[channel] = poison;
       end
     end else begin
       command_open[channel] = 1'b0;
-      match_command(channel[0], 1'b1, bank, row, column, {data, command_data[channel]},
+      match_command(channel[0], 1'b1, command_activate[channel], bank, row, column, {data, command_data[channel]},
                     {byte_en, command_byte_en[channel]}, poison | command_poison[channel]);
+      scheduler_open[channel][bank] = 1'b1;
+      scheduler_row[channel][bank] = row;
     end
   endtask
 
   always @(posedge clk) begin : channel0_monitor
-    command_monitor(0, ch0_cmd_valid, ch0_cmd_ready, ch0_cmd_op, ch0_cmd_bank, ch0_cmd_row, ch0_cmd_column,
+    command_monitor(0, ch0_cmd_valid, ch0_cmd_ready, ch0_cmd_op, ch0_cmd_activate, ch0_cmd_bank, ch0_cmd_row, ch0_cmd_column,
                     ch0_cmd_data, ch0_cmd_byte_en, ch0_cmd_poison, rst_n !== 1'b1);
   end
 
   always @(posedge clk) begin : channel1_monitor
-    command_monitor(1, ch1_cmd_valid, ch1_cmd_ready, ch1_cmd_op, ch1_cmd_bank, ch1_cmd_row, ch1_cmd_column,
+    command_monitor(1, ch1_cmd_valid, ch1_cmd_ready, ch1_cmd_op, ch1_cmd_activate, ch1_cmd_bank, ch1_cmd_row, ch1_cmd_column,
                     ch1_cmd_data, ch1_cmd_byte_en, ch1_cmd_poison,
                     rst_n !== 1'b1 || ch1_reset !== 1'b0);
   end
@@ -1416,6 +1461,8 @@ module mtp_tb;
     channel_ready_percent[1] = 100;
     channel_hold_low[0] = 1'b0;
     channel_hold_low[1] = 1'b0;
+    channel_held_limit[0] = 0;
+    channel_held_limit[1] = 0;
     channel_refresh[0] = 1'b0;
     channel_refresh[1] = 1'b0;
   endfunction
@@ -1954,6 +2001,71 @@ module mtp_tb;
       @(posedge clk);
   endtask
 
+  // Keep a queue full while writes stream in behind it, so that many picks meet a fill into the
+  // write-data macros and choose among the queued reads alone. With every request a row miss the
+  // pick takes the oldest eligible entry, and with every request a row hit the oldest eligible hit.
+  task automatic queue_with_fills(input int channel, input logic hits);
+    int range;
+    logic [45:0] address;
+    range = channel == 0 ? 1 : 2;
+    all_ready();
+    channel_ready_percent[channel] = 50;
+    for (int index = 0; index < 160; index++) begin
+      wait_queue_below(4);
+      if (index % 5 < 2) begin
+        address = line_address(range, 1'(channel), 5'd12, hits ? 90 : 200 + index, 5'(index));
+        send(make_write(address, chance(50) ? MEM_WR : MEM_WR_PTL, {random32(), random32()}, 2'b00));
+      end else begin
+        address = line_address(range, 1'(channel), 5'd11, hits ? 90 : 200 + index, 5'(index));
+        send(make_read(address, MEM_RD));
+      end
+    end
+    wait_idle(2000, hits ? "row hits with fills" : "row misses with fills");
+  endtask
+
+  // Two reads of one bank in queue positions low and high, the one at high older, picked while a
+  // fill into the write-data macros holds back every write. Positions below low hold row-miss writes
+  // and those from low to high-1 row-hit writes. One command let through the held port picks the
+  // write at low, and the younger read takes its place. The port then opens in the edge at which a
+  // write is offered, because its beat-0 fill and the first pick both come three edges later.
+  task automatic pair_under_fill(input int channel, input int low, input int high, input logic hits, input int miss_row);
+    request_t item;
+    int range;
+    int base;
+    range = channel == 0 ? 1 : 2;
+
+    // Fill the output registers, then the positions below high
+    channel_hold_low[channel] = 1'b1;
+    wait_cycles(2);
+    for (int index = 0; index < 3; index++) send(make_read(line_address(range, 1'(channel), 5'd13, 5, 5'(index)), MEM_RD));
+    wait_cycles(10);
+    for (int index = 0; index < high; index++) begin
+      if (index < low) item = make_write(line_address(range, 1'(channel), 5'd14, 100 + index, 5'(index)), MEM_WR, '1, 2'b00);
+      else item = make_write(line_address(range, 1'(channel), 5'd12, 90, 5'(index)), MEM_WR, '1, 2'b00);
+      send(item);
+    end
+    while (!tag_active[int'(item.tag)]) @(posedge clk);
+    item = make_read(line_address(range, 1'(channel), 5'd11, hits ? 90 : miss_row, 5'd20), MEM_RD);
+    send(item);
+    while (!tag_active[int'(item.tag)]) @(posedge clk);
+    wait_cycles(6);
+
+    // Let one command through, so that the write at low is picked
+    base = dram_commands[channel];
+    channel_held_limit[channel] = base + 1;
+    while (dram_commands[channel] < base + 1) @(posedge clk);
+    wait_cycles(6);
+    item = make_read(line_address(range, 1'(channel), 5'd11, hits ? 90 : miss_row + 1, 5'd21), MEM_RD);
+    send(item);
+    while (!tag_active[int'(item.tag)]) @(posedge clk);
+    wait_cycles(6);
+
+    // Open the port together with a write that fills the macros
+    send(make_write(line_address(range, 1'(channel), 5'd14, 30, 5'd0), MEM_WR, '1, 2'b00));
+    channel_hold_low[channel] = 1'b0;
+    wait_idle(1000, "pair under fill");
+  endtask
+
   // An old row-miss read behind a stream of row hits must go out within the limit
   task automatic test_starvation();
     int round;
@@ -2073,6 +2185,35 @@ module mtp_tb;
         wait_idle(2000, "three banks and four rows");
       end
     end
+
+    $display("starvation: full queues with write fills on, every request a row miss, then every one a row hit");
+    for (int channel = 0; channel < 2; channel++) begin
+      queue_with_fills(channel, 1'b0);
+      queue_with_fills(channel, 1'b1);
+    end
+
+    $display("starvation: two reads in every pair of queue positions, the higher one older, picked during a fill");
+    all_ready();
+    return_delay_min = 2;
+    return_delay_max = 6;
+    sweep_start = cycle;
+    round = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      send(make_read(line_address(channel == 0 ? 1 : 2, 1'(channel), 5'd11, 90, 5'd31), MEM_RD));
+      send(make_read(line_address(channel == 0 ? 1 : 2, 1'(channel), 5'd12, 90, 5'd31), MEM_RD));
+      wait_idle(500, "rows opened for the pairs under fill");
+      for (int hits = 1; hits >= 0; hits--) begin
+        for (int high = 1; high < 16; high++) begin
+          for (int low = 0; low < high; low++) begin
+            pair_under_fill(channel, low, high, 1'(hits), 100 + 2 * round);
+            round++;
+          end
+        end
+      end
+    end
+    $display("  %0d pairs, row hits and row misses, in %0d cycles", round, cycle - sweep_start);
+    return_delay_min = 4;
+    return_delay_max = 30;
   endtask
 
   // Range controls, either as programmed or with every range moved to channel 0 one-way
@@ -3023,8 +3164,8 @@ module mtp_tb;
     int total;
     total = errors + dram_errors[0] + dram_errors[1];
     foreach (stable_errors[index]) total += stable_errors[index];
-    $display("summary: %0d requests, %0d responses checked, %0d commands matched, %0d DevLoad checks, %0d local reads, %0d channel 1 power-ups",
-             requests_accepted, responses_checked, commands_matched, devload_checks, local_reads, power_ups);
+    $display("summary: %0d requests, %0d responses checked, %0d commands matched, %0d older reads checked against the pick order, %0d DevLoad checks, %0d local reads, %0d channel 1 power-ups",
+             requests_accepted, responses_checked, commands_matched, order_checks, devload_checks, local_reads, power_ups);
     if (total == 0 && requests_accepted > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3173,8 +3314,13 @@ module mtp_tb;
     for (int channel = 0; channel < 2; channel++) begin
       for (int bank = 0; bank < 32; bank++) row_counter[channel][bank] = 0;
       command_open[channel] = 1'b0;
+      command_activate[channel] = 1'b0;
       command_offered[channel] = 1'b0;
       command_offered_edge[channel] = 0;
+      for (int bank = 0; bank < 32; bank++) begin
+        scheduler_open[channel][bank] = 1'b0;
+        scheduler_row[channel][bank] = '0;
+      end
       channel_commands[channel] = 0;
       command_data[channel] = '0;
       command_byte_en[channel] = '0;
@@ -3193,6 +3339,8 @@ module mtp_tb;
     local_reads = 0;
     commands_matched = 0;
     devload_checks = 0;
+    order_checks = 0;
+    order_messages = 0;
     last_good = 1'b0;
     last_ch1_reset = 1'b1;
     good_rise_edge = 0;
@@ -3303,7 +3451,7 @@ module mtp_tb;
       "workload": watchdog_cycles = 9000;
       "latency": watchdog_cycles = 6000;
       "regs": watchdog_cycles = 40000;
-      "starvation": watchdog_cycles = 60000;
+      "starvation": watchdog_cycles = 130000;
       default: watchdog_cycles = 30000;
     endcase
     $display("test %s, seed %0d, clk period %0.3f ns, hclk period %0.3f ns", test_name, seed, period_ns,
