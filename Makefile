@@ -30,5 +30,5 @@ ci-function: vectors
 
 ci-flow:
 	$(MAKE) place-global
-	$(MAKE) check-floorplan FLOORPLAN_DATABASE=build/flow/results/asap7/mtp/base/3_3_place_gp.odb
-	$(MAKE) early EARLY_DATABASE=build/flow/results/asap7/mtp/base/3_3_place_gp.odb
+	$(MAKE) -j2 check-floorplan early FLOORPLAN_DATABASE=build/flow/results/asap7/mtp/base/3_3_place_gp.odb \
+	  EARLY_DATABASE=build/flow/results/asap7/mtp/base/3_3_place_gp.odb

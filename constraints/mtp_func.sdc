@@ -131,8 +131,13 @@ set_false_path -hold -from [get_clocks clk] -to $core_reset_sync
 # static, so it has no port budget, and every path from it is bounded by one core period instead.
 # scan_en is timed from clk and also reaches the scan enables of the hclk chain, so those paths are
 # bounded like the crossings above. The fabric reset bypass joins hresetn and test_mode to the AHB
-# outputs with no register between. Those paths are timed in shift and cut here.
+# outputs with no register between. Those paths are timed in shift and cut here. scan_en changes only
+# between shift and capture on the 10 ns test clock, so its paths to clk registers get nine core
+# periods here. The shift mode times the same paths at that period.
 if {$test_pins_free} {
+  set core_registers [all_registers -clock clk]
+  set_multicycle_path -setup 9 -from [get_ports scan_en] -to $core_registers
+  set_multicycle_path -hold 8 -from [get_ports scan_en] -to $core_registers
   set_max_delay 1111 -ignore_clock_latency -from [get_ports test_mode]
   set_false_path -hold -from [get_ports test_mode]
   set fabric_registers [all_registers -clock hclk]

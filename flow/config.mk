@@ -41,3 +41,6 @@ export MAX_ROUTING_LAYER = M7
 include $(MTP_FLOW)/synth.mk
 include $(MTP_FLOW)/floorplan.mk
 include $(MTP_FLOW)/place.mk
+include $(MTP_FLOW)/cts.mk
+include $(MTP_FLOW)/route.mk
+include $(MTP_FLOW)/finish.mk

@@ -80,7 +80,8 @@ proc mtp::check_supplies {} {
 }
 
 # Cells that the resizer or tree builder added
-# One joins PD_CH1 when every cell that drives it is in the domain, wherever it was put, because an
+# Only added cells are judged; every cell of the netlist keeps the domain of its instance path. An added
+# cell joins PD_CH1 when every cell that drives it is in the domain, wherever it was put, because an
 # always-on cell must not take a switched signal before the clamp. One inside the region joins too when
 # every cell it drives is in the domain. Any other cell is always-on.
 proc mtp::assign_domains {} {
@@ -93,7 +94,8 @@ proc mtp::assign_domains {} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {[$inst getRegion] eq $region || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      if {[$inst getRegion] eq $region || [[$inst getMaster] isBlock] || [$inst isFixed]
+        || [$inst getSourceType] eq "NONE"} {
         continue
       }
       set drivers 0
@@ -140,15 +142,26 @@ proc mtp::assign_domains {} {
   }
   utl::info FLW 964 "Added $joined cells to $mtp::region_name."
 
-  # Put each cell on the wrong side of the region edge beside a connected cell on the right side, so
-  # that legalization moves it only a little; the region's edge rows can lie behind macros. Cells
-  # moved in one pass serve as anchors in the next, and a cell with none goes just across the edge.
+  # Put each cell on the wrong side of the region edge, and each domain cell that the resizer put over
+  # a macro or the keep-out, beside a connected cell on the right side, so that legalization moves it
+  # only a little: the region's group cells may move no further than any other. Cells moved in one
+  # pass serve as anchors in the next, and a cell with none goes just across the edge.
+  set ::mtp::blocked [list [mtp::keepout_box]]
+  lassign [mtp::setting MTP_MACRO_HALO] halo_x halo_y
+  set halo_x [mtp::to_dbu $halo_x]
+  set halo_y [mtp::to_dbu $halo_y]
+  foreach macro [mtp::macros] {
+    set macro_box [$macro getBBox]
+    lappend ::mtp::blocked [list [expr {[$macro_box xMin] - $halo_x}] [expr {[$macro_box yMin] - $halo_y}] \
+      [expr {[$macro_box xMax] + $halo_x}] [expr {[$macro_box yMax] + $halo_y}]]
+  }
   set pending {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
       continue
     }
-    if {([$inst getRegion] eq $region) != [mtp::inside_box $inst $box]} {
+    set member [expr {[$inst getRegion] eq $region}]
+    if {$member != [mtp::inside_box $inst $box] || ($member && [mtp::on_blocked $inst])} {
       lappend pending $inst
     }
   }
@@ -176,13 +189,35 @@ proc mtp::assign_domains {} {
     set width [[$inst getMaster] getWidth]
     if {[$inst getRegion] eq $region} {
       set x [expr {min(max($x, $x0 + $margin), $x1 - $margin - $width)}]
+      $inst setLocation $x $y
+      mtp::step_off_blocked $inst $box $margin
     } else {
       set x [expr {$x - $x0 < $x1 - $x ? $x0 - $margin - $width : $x1 + $margin}]
+      $inst setLocation $x $y
     }
-    $inst setLocation $x $y
     incr moved
   }
   utl::info FLW 965 "Moved $moved cells to their own side of the $mtp::region_name edge, [llength $pending] of them without a connected cell there."
+
+  # Bring every domain cell wholly inside the region by a site at least
+  # The detailed placer's search for a group cell whose start lies outside the region finds nothing,
+  # even when free sites lie a site away.
+  set site [mtp::to_dbu $mtp::site_width]
+  set clamped 0
+  foreach inst [$region getRegionInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set inside_x [expr {min(max($x, $x0 + $site), $x1 - $site - [$master getWidth])}]
+    set inside_y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+    if {$inside_x != $x || $inside_y != $y} {
+      $inst setLocation $inside_x $inside_y
+      incr clamped
+    }
+  }
+  utl::info FLW 968 "Moved $clamped cells at the edge wholly inside $mtp::region_name."
   return $joined
 }
 
@@ -200,10 +235,77 @@ proc mtp::side_anchor {inst region box} {
         continue
       }
       set other_member [expr {[$other_inst getRegion] eq $region}]
-      if {$other_member == $member && $other_member == [mtp::inside_box $other_inst $box]} {
+      if {$other_member == $member && $other_member == [mtp::inside_box $other_inst $box]
+        && ![mtp::on_blocked $other_inst]} {
         return $other_inst
       }
     }
   }
   return ""
+}
+
+# Whether a cell's centre lies over a macro with its halo, or over the keep-out
+proc mtp::on_blocked {inst} {
+  set bbox [$inst getBBox]
+  return [mtp::point_blocked [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
+}
+
+proc mtp::point_blocked {x y} {
+  foreach blocked $::mtp::blocked {
+    lassign $blocked x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move a cell from over a macro or the keep-out to the nearest point beside it inside the region box
+proc mtp::step_off_blocked {inst box margin} {
+  if {![mtp::on_blocked $inst]} {
+    return
+  }
+  lassign $box rx0 ry0 rx1 ry1
+  set bbox [$inst getBBox]
+  set width [expr {[$bbox xMax] - [$bbox xMin]}]
+  set height [expr {[$bbox yMax] - [$bbox yMin]}]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach blocked $::mtp::blocked {
+    lassign $blocked x0 y0 x1 y1
+    if {$x + $width / 2 <= $x0 || $x + $width / 2 >= $x1 || $y + $height / 2 <= $y0 || $y + $height / 2 >= $y1} {
+      continue
+    }
+    foreach point [list [list [expr {$x0 - $margin - $width}] $y] [list [expr {$x1 + $margin}] $y] \
+        [list $x [expr {$y0 - $margin - $height}]] [list $x [expr {$y1 + $margin}]]] {
+      lassign $point px py
+      if {$px < $rx0 || $px + $width > $rx1 || $py < $ry0 || $py + $height > $ry1
+        || [mtp::point_blocked [expr {$px + $width / 2}] [expr {$py + $height / 2}]]} {
+        continue
+      }
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $px $py]
+      }
+    }
+  }
+  if {$best ne ""} {
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+  }
+}
+
+
+# Run the domain assignment ahead of every detailed placement in this session
+# The stock stages legalize right after the tree builder and the resizer, with no hook between, so the
+# command itself is wrapped: new buffers join PD_CH1 or leave the region before each legalization.
+proc mtp::wrap_detailed_placement {} {
+  if {[info commands ::mtp_stock_detailed_placement] ne ""} {
+    return
+  }
+  rename ::detailed_placement ::mtp_stock_detailed_placement
+  proc ::detailed_placement {args} {
+    mtp::assign_domains
+    ::mtp_stock_detailed_placement {*}$args
+  }
+  utl::info FLW 969 "Detailed placement assigns power domains first in this session."
 }

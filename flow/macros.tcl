@@ -116,6 +116,8 @@ place_macro -macro_name [$regfile(1) getName] -location [list $regfile_x $regfil
 # there. The blockages ring each macro without covering it, since placement would count a macro
 # under a blockage twice.
 set halo_y [mtp::setting MACRO_ROWS_HALO_Y]
+set site_pitch [mtp::to_dbu $mtp::site_width]
+set row_pitch [mtp::to_dbu $mtp::row_height]
 set macros [mtp::macros]
 foreach macro $macros {
   $macro setPlacementStatus FIRM
@@ -139,6 +141,13 @@ foreach macro $macros {
     set ry0 [expr {max($ry0, [$core yMin])}]
     set rx1 [expr {min($rx1, [$core xMax])}]
     set ry1 [expr {min($ry1, [$core yMax])}]
+
+    # Shrink each blockage onto whole sites and rows, since tapcell keeps every row that the halo only
+    # grazes, and a tap under a blockage fails legalization
+    set rx0 [expr {$rx0 < $x0 ? [mtp::snap_toward $rx0 [$core xMin] $site_pitch 1] : $rx0}]
+    set rx1 [expr {$rx1 > $x1 ? [mtp::snap_toward $rx1 [$core xMin] $site_pitch 0] : $rx1}]
+    set ry0 [expr {$ry0 < $y0 ? [mtp::snap_toward $ry0 [$core yMin] $row_pitch 1] : $ry0}]
+    set ry1 [expr {$ry1 > $y1 ? [mtp::snap_toward $ry1 [$core yMin] $row_pitch 0] : $ry1}]
     set clear [expr {$rx1 > $rx0 && $ry1 > $ry0}]
     foreach other $macros {
       set other_box [$other getBBox]

@@ -9,3 +9,10 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(MTP_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(MTP_FLOW)/place_domains.tcl
 export POST_DETAIL_PLACE_TCL = $(MTP_FLOW)/place_report.tcl
+
+# Timing repair on the placed design with ideal clocks; its result is the placed database
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MTP_FLOW)/place_repair_pre.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MTP_FLOW)/place_repair_post.tcl
+
+# The stock stages erase the floorplan's settings, so the macro halo is passed on under a name of its own
+export MTP_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)

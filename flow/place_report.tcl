@@ -79,12 +79,28 @@ if {[file exists $overflow_file]} {
 }
 
 # Every endpoint constrained, and every constraint of the project's SDC matching something
+# An endpoint that only a set_max_delay bounds (an asynchronous input) is listed by check_setup too,
+# so each listed pin is timed once more and counts only when no path reaches it
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints
-set unconstrained 0
-regexp {There (?:is|are) (\d+) unconstrained endpoint} [sta::redirect_string_end] -> unconstrained
-if {$unconstrained > 0} {
-  lappend faults "$unconstrained unconstrained endpoints (see check_setup)"
+check_setup -verbose -unconstrained_endpoints
+set listing [sta::redirect_string_end]
+set unconstrained {}
+foreach line [split $listing "\n"] {
+  set pin_name [string trim $line]
+  if {![string match "  *" $line] || $pin_name eq ""} {
+    continue
+  }
+  sta::redirect_string_begin
+  report_checks -path_delay max -to [get_pins $pin_name] -format end
+  if {[string match "*No paths found*" [sta::redirect_string_end]]} {
+    lappend unconstrained $pin_name
+  }
+}
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $listing -> listed] && $listed > 0 && [llength $unconstrained] == 0} {
+  utl::info FLW 984 "$listed endpoints listed by check_setup are bounded by set_max_delay."
+}
+if {[llength $unconstrained] > 0} {
+  lappend faults "[llength $unconstrained] unconstrained endpoints: [join $unconstrained {, }]"
 }
 utl::redirectStringBegin
 read_sdc [mtp::setting MTP_SDC]

@@ -34,6 +34,13 @@ proc mtp::snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
+# Snap a database coordinate to a grid from an origin, up or down
+proc mtp::snap_toward {value origin grid up} {
+  set steps [expr {double($value - $origin) / $grid}]
+  set steps [expr {$up ? int(ceil($steps - 1e-9)) : int(floor($steps + 1e-9))}]
+  return [expr {$origin + $steps * $grid}]
+}
+
 proc mtp::area_um2 {master} {
   return [expr {[mtp::to_um [$master getWidth]] * [mtp::to_um [$master getHeight]]}]
 }

@@ -13,16 +13,24 @@ flow_results = $(FLOW_BUILD)/results/asap7/mtp/base
 flow_stamps = $(FLOW_BUILD)/stamps
 flow_settings = $(FLOW_RTL) | $(FLOW_SDC) | $(FLOW_CORES) | $(FLOW_DONT_USE)
 
+# Clock tree, routing and finishing run on more threads; both counts are fixed, so that runs repeat
+FLOW_LATE_CORES = 8
+
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_work) NUM_CORES=$(FLOW_CORES) \
   VERILOG_FILES="$(abspath $(FLOW_RTL))" MTP_SDC=$(abspath $(FLOW_SDC)) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-flow_synth_inputs = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/synth.mk flow/setup.tcl flow/scan_replace.tcl
-flow_floorplan_inputs = $(flow_results)/1_2_yosys.v $(flow_results)/1_synth.odb $(flow_results)/1_synth.sdc flow/config.mk flow/floorplan.mk \
+flow_synth_inputs = $(FLOW_RTL) flow/config.mk flow/synth.mk flow/setup.tcl flow/scan_replace.tcl
+flow_floorplan_inputs = $(flow_results)/1_2_yosys.v $(flow_results)/1_synth.odb $(FLOW_SDC) flow/config.mk flow/floorplan.mk \
   flow/setup.tcl flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pins.tcl \
   flow/pdn.tcl flow/bumps.tcl flow/domains.tcl
 flow_place_inputs = $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.sdc flow/config.mk flow/place.mk \
-  flow/setup.tcl flow/domains.tcl flow/scan.tcl flow/scan_stitch.tcl flow/place_domains.tcl flow/place_report.tcl flow/layout_image.tcl
+  flow/setup.tcl flow/domains.tcl flow/scan.tcl flow/scan_stitch.tcl flow/place_domains.tcl flow/place_report.tcl flow/layout_image.tcl \
+  flow/place_repair_pre.tcl flow/place_repair_post.tcl
+flow_late_common = flow/config.mk flow/setup.tcl flow/domains.tcl $(FLOW_SDC)
+flow_cts_inputs = $(flow_results)/3_place.odb $(flow_late_common) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clocks.tcl
+flow_route_inputs = $(flow_results)/4_cts.odb $(flow_late_common) flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
+flow_finish_inputs = $(flow_results)/5_route.odb $(flow_late_common) flow/finish.mk flow/finish_pre.tcl flow/finish_post.tcl flow/reports.tcl flow/layout_image.tcl flow/ir_maps.tcl
 
 # Renew a stage's input digest only when its content changes, so that make dates follow content
 define flow_digest
@@ -31,7 +39,9 @@ define flow_digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: synth floorplan place place-global flow-always
+.PHONY: synth floorplan place place-global cts route finish flow-always
+
+FLOW_ORFS_LATE = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(FLOW_LATE_CORES),$(FLOW_ORFS))
 
 synth: $(flow_stamps)/synth.done
 floorplan: $(flow_stamps)/floorplan.done
@@ -52,8 +62,11 @@ $(flow_stamps)/synth.done: $(flow_stamps)/synth.digest
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/scan_replace.tcl) RUN_LOG_NAME_STEM=1_3_scan_replace
 	touch $@
 
+# Synthesis takes only the clock period from the constraints (ABC_CLOCK_PERIOD_IN_PS), so the
+# floorplan starts from the current SDC, and a constraint change reruns the flow from here
 $(flow_stamps)/floorplan.done: $(flow_stamps)/floorplan.digest
 	$(FLOW_ORFS) clean_floorplan
+	cp $(FLOW_SDC) $(flow_results)/1_synth.sdc
 	$(FLOW_ORFS) do-floorplan
 	touch $@
 
@@ -67,9 +80,41 @@ $(flow_stamps)/place_global.done: $(flow_stamps)/place.digest
 	$(FLOW_ORFS) do-3_3_place_gp
 	touch $@
 
+# Placement, then timing repair with ideal clocks; the repaired database is the placed one
 $(flow_stamps)/place.done: $(flow_stamps)/place.digest
 	$(FLOW_ORFS) clean_place
 	$(FLOW_ORFS) do-place
+	$(FLOW_ORFS) do-3_6_place_repair_timing
+	cp $(flow_results)/3_6_place_repair_timing.odb $(flow_results)/3_place.odb
+	touch $@
+
+cts: $(flow_stamps)/cts.done
+route: $(flow_stamps)/route.done
+finish: $(flow_stamps)/finish.done
+
+$(flow_stamps)/cts.digest: $(flow_stamps)/place.done flow-always
+	$(call flow_digest,$(flow_cts_inputs))
+
+$(flow_stamps)/route.digest: $(flow_stamps)/cts.done flow-always
+	$(call flow_digest,$(flow_route_inputs))
+
+$(flow_stamps)/finish.digest: $(flow_stamps)/route.done flow-always
+	$(call flow_digest,$(flow_finish_inputs))
+
+$(flow_stamps)/cts.done: $(flow_stamps)/cts.digest
+	$(FLOW_ORFS_LATE) clean_cts
+	$(FLOW_ORFS_LATE) do-cts
+	touch $@
+
+$(flow_stamps)/route.done: $(flow_stamps)/route.digest
+	$(FLOW_ORFS_LATE) clean_route
+	$(FLOW_ORFS_LATE) do-route
+	touch $@
+
+$(flow_stamps)/finish.done: $(flow_stamps)/finish.digest
+	$(FLOW_ORFS_LATE) clean_finish
+	$(FLOW_ORFS_LATE) do-finish
+	$(FLOW_ORFS_LATE) do-gds
 	touch $@
 
 # Hold the placed database to the floorplan and scan settings
@@ -78,3 +123,20 @@ FLOORPLAN_DATABASE ?= $(flow_results)/3_place.odb
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --db $(FLOORPLAN_DATABASE)
+
+# Feed points of the supplies at the bumps, for sign-off's drop analysis
+.PHONY: power-sources
+power-sources: $(flow_stamps)/floorplan.done
+	MTP_SOURCES_DATABASE=$(flow_results)/2_floorplan.odb MTP_SOURCES_FILE=signoff/mtp.sources.toml \
+	  MTP_FLOW=$(CURDIR)/flow openroad -exit -no_splash flow/power_sources.tcl
+
+# The floorplan check must fail on each bad case in tests/cases
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest:
+	@for case in tests/cases/floorplan_*.json; do \
+	  if python3 scripts/check_floorplan.py --db $(FLOORPLAN_DATABASE) --case $$case > build/check_floorplan_case.log 2>&1; then \
+	    echo "check-floorplan-selftest: FAIL, $$case passed"; exit 1; \
+	  else \
+	    echo "check-floorplan-selftest: $$case fails as it must:"; grep '^FAIL' build/check_floorplan_case.log | grep -v pending; \
+	  fi; \
+	done

@@ -19,8 +19,8 @@ bench-ci:
 # Check the constraints and taps on the placed database
 early:
 	@test -f $(EARLY_DATABASE) || { echo "early: $(EARLY_DATABASE) is missing; run make place first"; exit 1; }
-	$(SIGNOFF_RUN) --early $(EARLY_DATABASE)
+	$(SIGNOFF_RUN) --early $(EARLY_DATABASE) -j 4
 
 # Run every check
-signoff-full:
-	$(SIGNOFF_RUN)
+signoff-full: $(flow_stamps)/finish.done
+	$(SIGNOFF_RUN) -j 8

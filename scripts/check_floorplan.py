@@ -106,6 +106,10 @@ def apply_case(block, path):
             inst.setOrient(edit["orient"])
         elif edit["kind"] == "move":
             inst.setLocation(int(edit["x_um"] * 1000), int(edit["y_um"] * 1000))
+        elif edit["kind"] == "clock":
+            clock = inst.findITerm("CLK")
+            clock.disconnect()
+            clock.connect(block.findBTerm(edit["port"]).getNet())
         else:
             raise KeyError(f"case {path}: unknown edit {edit['kind']}")
         print(f"case {os.path.basename(path)}: {edit['kind']} {matches[0]}", flush=True)
@@ -477,8 +481,8 @@ def main():
             gates = [i for i in insts if i.getName().startswith(clamp_prefix) and i.getMaster().getName().startswith("AND2")]
             shared = None
             for gate in gates:
-                roots = {unbuffered(i.getNet()).getName() for i in signal_inputs(gate)}
-                shared = roots if shared is None else shared & roots
+                gate_inputs = {unbuffered(i.getNet()).getName() for i in signal_inputs(gate)}
+                shared = gate_inputs if shared is None else shared & gate_inputs
             clamp_ok = clamp_ok and bool(enable & (shared or set()))
         check.report(len(roots) == 1 and "" not in roots and len(domains) == 1 and not first_stage and clamp_ok,
                      f"chain {index} rules",

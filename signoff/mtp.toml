@@ -1,6 +1,6 @@
 # Sukhona-MTP sign-off configuration
 
-include = "signoff/mtp.limits.toml"
+include = ["signoff/mtp.limits.toml", "signoff/mtp.sources.toml"]
 design = "design.json"
 
 [vars]
@@ -103,8 +103,8 @@ what = "constant_output"
 names = ["s2m_ndr_opcode", "s2m_drs_opcode"]
 reason = "every NDR is Cmp and every DRS is MemData, both coded 000"
 
-# Power over the peak window of the workload run. Feed points for VDD and VDD_CH1 (sources) follow
-# the bump placement of the power grid and are not given yet.
+# Power over the peak window of the workload run. The feed points of each supply, at its bumps, are in
+# signoff/mtp.sources.toml, which make power-sources writes from the floorplan.
 [power]
 workload = "test=workload,seed=1"
 from_ns = "peak_window_start_ns"

@@ -1,0 +1,18 @@
+# Clock tree settings
+
+# The tree is built from the register view only: the macros' clock pins are detached first and hung on
+# the nearest leaf of their own tree afterwards, so that they do not pull the register tree early.
+export MTP_MACRO_CLOCK_PINS = clk wclk rclk
+# Clock wires are modelled on M5, the layer the tree's trunks use, in place of the platform's average
+export MTP_CLOCK_WIRE_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Port budgets follow the tree: the SDC is sourced again after it, then timing is repaired
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MTP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(MTP_FLOW)/cts_post.tcl
+
+# Repair margins, in ps: hold keeps 10 ps for the difference between the flow's and sign-off's extraction
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
