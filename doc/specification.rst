@@ -116,6 +116,38 @@ east    ``ch1_*`` (595 pins)                                 M4
 north   ``ahb_*``, clocks, resets, ``pwr_*``, test, scan     M5
 ======  ===================================================  =========
 
+Clock tree
+----------
+
+``clk`` is built as three trees by the flow's clock tree step (``make cts``, ``flow/cts_pre.tcl`` and
+``flow/cts_post.tcl``). The register tree serves every always-on register from the ``clk`` pin. The
+channel 1 tree starts at the always-on clock gate ``u_ch1_power/u_clock_gate/u_icg`` and serves the
+registers of ``u_ch1``. Its buffers that lie inside the region and drive only channel 1 cells join
+PD_CH1 and ``VDD_CH1``, and the rest stay always-on. ``hclk`` has its own small tree. The ten macros
+are taken off the trees while they are built and then hung on the nearest leaf of their own tree,
+so that their clock pins arrive with the registers beside them instead of early on a macro tree.
+Clock wires are estimated on M5, the layer of the trunks, with the kit's M5 resistance in place of the
+platform's average. Tree buffers are LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``.
+
+The first tree (run ``cts_first`` in runs/) measured at SS:
+
+==========================  ======================================================
+Item                        Value
+==========================  ======================================================
+``clk`` sinks               12,779 registers on the register tree, 4,218 on channel 1
+Register tree               7 to 8 buffer levels, 1,732 buffers, 1,509 leaf buffers
+Channel 1 tree              5 to 6 levels below the clock gate, 552 buffers
+``clk`` insertion delay     317 ps (earliest register) to 649 ps (a channel 1 register)
+``clk`` skew                332 ps at SS, mostly between channel 1 and the register tree
+``hclk`` insertion delay    79 to 95 ps, 16 ps of skew
+==========================  ======================================================
+
+The channel 1 branch is not balanced against the register tree. The tree builder places the clock
+gate near the centre of its registers on a short branch of its own (143 ps), and the 6 levels below
+it add about 500 ps, while the register tree reaches its registers in about 330 ps. The flow's timing
+repair absorbs the difference, at the cost of hold buffers on the paths into channel 1. Balancing
+the two, for example by a delay at the root of the register tree, is open work.
+
 Supply
 ------
 

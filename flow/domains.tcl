@@ -83,7 +83,8 @@ proc mtp::check_supplies {} {
 # Only added cells are judged; every cell of the netlist keeps the domain of its instance path. An added
 # cell joins PD_CH1 when every cell that drives it is in the domain, wherever it was put, because an
 # always-on cell must not take a switched signal before the clamp. One inside the region joins too when
-# every cell it drives is in the domain. Any other cell is always-on.
+# every cell it drives is in the domain, and so does a buffer that the resizer named under u_ch1 on the
+# domain's side of an input net, wherever it was put. Any other cell is always-on.
 proc mtp::assign_domains {} {
   set block [mtp::block]
   set region [mtp::region]
@@ -132,7 +133,8 @@ proc mtp::assign_domains {} {
         }
       }
       set placed_inside [expr {[$inst isPlaced] && [mtp::inside_box $inst $box]}]
-      if {($drivers > 0 && $drivers_inside) || ($placed_inside && $loads > 0 && $loads_inside)} {
+      set domain_buffer [expr {[mtp::is_switched_name [$inst getName]] && $loads > 0 && $loads_inside}]
+      if {($drivers > 0 && $drivers_inside) || ($placed_inside && $loads > 0 && $loads_inside) || $domain_buffer} {
         $region addInst $inst
         $group addInst $inst
         incr joined
@@ -145,7 +147,9 @@ proc mtp::assign_domains {} {
   # Put each cell on the wrong side of the region edge, and each domain cell that the resizer put over
   # a macro or the keep-out, beside a connected cell on the right side, so that legalization moves it
   # only a little: the region's group cells may move no further than any other. Cells moved in one
-  # pass serve as anchors in the next, and a cell with none goes just across the edge.
+  # pass serve as anchors in the next, and a cell with none goes just across the edge. Clock gates and
+  # tree buffers always go just across the edge, since the tree builder put them at the centre of
+  # their sinks and an anchor can lie far from it.
   set ::mtp::blocked [list [mtp::keepout_box]]
   lassign [mtp::setting MTP_MACRO_HALO] halo_x halo_y
   set halo_x [mtp::to_dbu $halo_x]
@@ -171,7 +175,7 @@ proc mtp::assign_domains {} {
     set progress 0
     set left {}
     foreach inst $pending {
-      set anchor [mtp::side_anchor $inst $region $box]
+      set anchor [expr {[mtp::is_clock_cell $inst] ? "" : [mtp::side_anchor $inst $region $box]}]
       if {$anchor eq ""} {
         lappend left $inst
         continue
@@ -242,6 +246,19 @@ proc mtp::side_anchor {inst region box} {
     }
   }
   return ""
+}
+
+# Whether a cell is a clock gate or drives a clock net
+proc mtp::is_clock_cell {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Whether a cell's centre lies over a macro with its halo, or over the keep-out

@@ -14,7 +14,7 @@ bench:
 
 # What CI runs on the RTL: the bench and its mutants
 bench-ci:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants -j 8
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants -j 8
 
 # Check the constraints and taps on the placed database
 early:

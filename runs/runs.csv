@@ -4,3 +4,8 @@ floorplan_scan_constraints,2026-12-20,2e983ef,floorplan (failed),,,,,,,,STA-0562
 floorplan_strip_supply,2026-12-20,55bc3dd,floorplan grid (failed),,,,,,,,PSM-0069 VSS connectivity at the east strip (runs/floorplan_strip_supply.rst)
 synth_48,2026-12-20,64a6b76,synthesis,,,,,,12838,101454,48 tracker entries
 place_gp_48,2026-12-20,be67dc7,global placement and repair (detailed placement failed),see runs/place_gp_48.rst,,,,,14075,,DPL-0017 on a u_ch1 cell; region membership and keep-out misses listed in signoff/pending
+synth_pick_split,2026-12-20,74b5b06,synthesis,,,,,,12767,103904,pick split by fill_busy; 2450 cells more than 101454
+place_dp_halo,2026-12-20,dc135a4,detailed placement (failed),,,,,,,,FLW-0901 erased setting then DPL-0033 end cap under a grazing halo blockage (runs/place_repaired.rst)
+place_unconstrained,2026-12-20,dc135a4,detailed placement report (failed),-443.0,-94788,-14.6,0,,,100622,scan_en timed at 1.111 ns; two max-delay-only pins counted as unconstrained (runs/place_repaired.rst)
+place_repaired,2026-12-20,98147ff,placement and timing repair,-2.3,-3.2,-0.2,0,,,103249,ideal clocks at SS; -243.5 ps before repair (runs/place_repaired.rst)
+cts_first,2026-12-20,98147ff,clock tree and repair,-21.8,-73.2,-87.9,,,,,clk skew 332 ps at SS; 1330 hold buffers and RSZ-0064 (doc/specification.rst Clock tree)

@@ -102,6 +102,8 @@ def apply_case(block, path):
         if not matches:
             raise KeyError(f"case {path}: no instance matches {edit['instance']}")
         inst = block.findInst(matches[0])
+        if edit["kind"] in ("orient", "move") and inst.isFixed():
+            inst.setPlacementStatus("PLACED")
         if edit["kind"] == "orient":
             inst.setOrient(edit["orient"])
         elif edit["kind"] == "move":

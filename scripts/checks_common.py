@@ -97,7 +97,7 @@ def export_database(database, work, log, timeout=900):
         log(f"using the netlist of {database} exported before ({netlist.name})")
         return netlist, placement
     log(f"exporting the netlist and placement of {database}")
-    env = dict(os.environ, CHECKS_DB=str(database.resolve()), CHECKS_OUT=str(stem))
+    env = dict(os.environ, CHECKS_DB=str(database.resolve()), CHECKS_OUT=str(stem.resolve()))
     result = run(["openroad", "-exit", "-no_init", "-no_splash", SCRIPTS / "db_export.tcl"], log,
                  timeout, cwd=work, env=env, log_file=f"{stem}.export.log")
     if result.returncode != 0 or not netlist.is_file() or not placement.is_file():
