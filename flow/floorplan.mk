@@ -11,11 +11,12 @@ export MTP_KEEPOUT_SIZE = 25
 export MTP_KEEPOUT_CENTER = 0.60 0.30
 export MTP_KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
 
-# PD_CH1 region for u_ch1, sized from its cells and macros; always-on rows east of it, at least 6 um
+# PD_CH1 region for u_ch1, sized from its cells and macros; always-on rows east of it, at least 11 um,
+# since a 6.5 um strip left a tenth of the channel 1 port's cells west of the region
 export MTP_REGION_INSTANCE = u_ch1
 export MTP_REGION_MIN_WEST = 0.61
 export MTP_REGION_PORT_INSTANCE = u_ch1_port
-export MTP_EAST_STRIP_MIN = 6.0
+export MTP_EAST_STRIP_MIN = 11.0
 export MTP_STRIP_DENSITY = 0.5
 export MTP_WELL_GAP = 0.216
 export MTP_MIN_ROW_WIDTH = 2.0

@@ -30,6 +30,7 @@ flow_place_inputs = $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.
 flow_late_common = flow/config.mk flow/setup.tcl flow/domains.tcl $(FLOW_SDC)
 flow_cts_inputs = $(flow_results)/3_place.odb $(flow_late_common) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clocks.tcl
 flow_route_inputs = $(flow_results)/4_cts.odb $(flow_late_common) flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
+flow_eco_inputs = $(flow_late_common) flow/eco.tcl flow/reports.tcl flow/finish.mk flow/finish_pre.tcl flow/finish_post.tcl
 flow_finish_inputs = $(flow_results)/5_route.odb $(flow_late_common) flow/finish.mk flow/finish_pre.tcl flow/finish_post.tcl flow/reports.tcl flow/layout_image.tcl flow/ir_maps.tcl
 
 # Renew a stage's input digest only when its content changes, so that make dates follow content
@@ -39,7 +40,7 @@ define flow_digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: synth floorplan place place-global cts route finish flow-always
+.PHONY: synth floorplan place place-global cts route finish eco flow-always
 
 FLOW_ORFS_LATE = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(FLOW_LATE_CORES),$(FLOW_ORFS))
 
@@ -111,10 +112,25 @@ $(flow_stamps)/route.done: $(flow_stamps)/route.digest
 	$(FLOW_ORFS_LATE) do-route
 	touch $@
 
+# Timing ECO on the routed database: the repaired database replaces the filled one, and the final
+# report and GDS are made again from it
+eco: $(flow_stamps)/eco.done
+
+$(flow_stamps)/eco.digest: $(flow_stamps)/finish.done flow-always
+	$(call flow_digest,$(flow_eco_inputs))
+
+$(flow_stamps)/eco.done: $(flow_stamps)/eco.digest $(flow_stamps)/finish.done
+	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
+	$(FLOW_ORFS_LATE) do-6_report
+	$(FLOW_ORFS_LATE) do-gds
+	touch $@
+
 $(flow_stamps)/finish.done: $(flow_stamps)/finish.digest
 	$(FLOW_ORFS_LATE) clean_finish
 	$(FLOW_ORFS_LATE) do-finish
 	$(FLOW_ORFS_LATE) do-gds
+	cp $(flow_results)/6_final.odb $(flow_results)/6_final_routed.odb
+	cp $(flow_results)/6_final.sdc $(flow_results)/6_final_routed.sdc
 	touch $@
 
 # Hold the placed database to the floorplan and scan settings

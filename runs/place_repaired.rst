@@ -68,5 +68,17 @@ contents, rails and all eight chains. It fails one item, listed in signoff/pendi
 under ``u_ch1`` lie outside the region. All are resizer buffers on nets that always-on cells drive into
 the domain, which the domain rule keeps always-on.
 
-A placement with the east strip widened to 11 um (``MTP_EAST_STRIP_MIN=11``) runs beside the clock
-tree run to test the strip, and is recorded in runs/runs.csv when it ends.
+A second placement of the same netlist with the east strip widened to 11 um (``make place
+MTP_EAST_STRIP_MIN=11``, run ``place_strip_11``) kept the port logic near its pins. Before repair:
+
+======================  ===========  ===========
+Figure                  6.5 um strip  11 um strip
+======================  ===========  ===========
+Setup WNS               -243.5 ps     -171.6 ps
+Setup TNS               -35,206 ps    -339.4 ps
+Hold WNS                -14.9 ps      -14.0 ps
+Utilization             52.0%         51.9%
+======================  ===========  ===========
+
+Its worst path runs inside channel 1, from the read buffer's slot flag to the pick's slot register.
+The floorplan now keeps the strip at 11 um or more.

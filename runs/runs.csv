@@ -9,3 +9,4 @@ place_dp_halo,2026-12-20,dc135a4,detailed placement (failed),,,,,,,,FLW-0901 era
 place_unconstrained,2026-12-20,dc135a4,detailed placement report (failed),-443.0,-94788,-14.6,0,,,100622,scan_en timed at 1.111 ns; two max-delay-only pins counted as unconstrained (runs/place_repaired.rst)
 place_repaired,2026-12-20,98147ff,placement and timing repair,-2.3,-3.2,-0.2,0,,,103249,ideal clocks at SS; -243.5 ps before repair (runs/place_repaired.rst)
 cts_first,2026-12-20,98147ff,clock tree and repair,-21.8,-73.2,-87.9,,,,,clk skew 332 ps at SS; 1330 hold buffers and RSZ-0064 (doc/specification.rst Clock tree)
+place_strip_11,2026-12-20,215da82,detailed placement,-171.6,-339.4,-14.0,0,,,102751,east strip 11 um (MTP_EAST_STRIP_MIN=11): TNS -35206 to -339 ps against place_repaired before repair

@@ -1,0 +1,72 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final_routed.odb 6_final_routed.sdc
+source $::env(MTP_FLOW)/setup.tcl
+source $::env(MTP_FLOW)/domains.tcl
+source $::env(MTP_FLOW)/reports.tcl
+
+set block [mtp::block]
+set reports [mtp::setting REPORTS_DIR]
+mtp::wrap_detailed_placement
+set_propagated_clock [all_clocks]
+
+# Time the routed design with extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [mtp::setting RCX_RULES]
+set before [list [mtp::scene_slack slow max] [mtp::scene_slack fast min]]
+utl::info FLW 1001 "Before the ECO: setup WNS [lindex $before 0] ps at SS, hold WNS [lindex $before 1] ps at FF"
+
+# Record every cell, so that the nets of new, moved and resized cells can be found afterwards
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair setup and hold with the routing open for incremental changes
+remove_fillers
+global_route -start_incremental
+set_dont_use [mtp::setting DONT_USE_CELLS]
+repair_timing -setup_margin 0 -hold_margin [mtp::setting HOLD_SLACK_MARGIN] -repair_tns 100 -verbose
+set_placement_padding -global -left [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT] \
+  -right [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT]
+detailed_placement
+mtp::connect_supplies
+
+# Remove the wires of every net whose cells changed, then route them again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 1002 "Routing [dict size $touched] nets again."
+global_route -end_incremental
+detailed_route -output_drc [file join $reports 7_eco_drc.rpt] -verbose 1
+check_antennas -report_file [file join $reports 7_eco_antennas.log]
+
+# Fill and supplies, then the database for the final report
+filler_placement [mtp::setting FILL_CELLS]
+mtp::connect_supplies
+if {[mtp::check_supplies] > 0} {
+  utl::error FLW 1003 "Supply pins open or on the wrong rail after the ECO."
+}
+extract_parasitics -ext_model_file [mtp::setting RCX_RULES]
+set after [list [mtp::scene_slack slow max] [mtp::scene_slack fast min]]
+utl::info FLW 1004 "After the ECO: setup WNS [lindex $after 0] ps at SS, hold WNS [lindex $after 1] ps at FF"
+orfs_write_db [file join [mtp::setting RESULTS_DIR] 6_1_fill.odb]
+orfs_write_sdc [file join [mtp::setting RESULTS_DIR] 6_1_fill.sdc]
