@@ -7,3 +7,8 @@ export POST_GLOBAL_ROUTE_TCL = $(MTP_FLOW)/grt_post.tcl
 # Antennas: repaired after global route and again after detailed route
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# No repair inside global route: the resizer legalizes its long-wire buffers itself, with no hook for
+# the domain step, and an always-on buffer it drops deep inside the region cannot be legalized
+# (DPL-0036). Timing is repaired after the tree and by the ECO on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
