@@ -122,31 +122,38 @@ Clock tree
 ``clk`` is built as three trees by the flow's clock tree step (``make cts``, ``flow/cts_pre.tcl`` and
 ``flow/cts_post.tcl``). The register tree serves every always-on register from the ``clk`` pin. The
 channel 1 tree starts at the always-on clock gate ``u_ch1_power/u_clock_gate/u_icg`` and serves the
-registers of ``u_ch1``. Its buffers that lie inside the region and drive only channel 1 cells join
-PD_CH1 and ``VDD_CH1``, and the rest stay always-on. ``hclk`` has its own small tree. The ten macros
-are taken off the trees while they are built and then hung on the nearest leaf of their own tree,
-so that their clock pins arrive with the registers beside them instead of early on a macro tree.
-Clock wires are estimated on M5, the layer of the trunks, with the kit's M5 resistance in place of the
-platform's average. Tree buffers are LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``.
+registers of ``u_ch1``. The tree builder puts the clock gate at the centre of its registers, and the
+domain step then moves it just across the nearest edge of the region, where it stays always-on. Tree
+buffers that lie inside the region and drive only channel 1 cells join PD_CH1 and ``VDD_CH1``.
+Always-on tree buffers that the builder put inside the region also go just across the nearest edge.
+``hclk`` has its own small tree. The ten macros are taken off the trees while they are built and then
+hung on the nearest leaf of their own tree, so that their clock pins arrive with the registers beside
+them instead of early on a macro tree. Clock wires are estimated on M5, the layer of the trunks, with
+the kit's M5 resistance in place of the platform's average. Tree buffers are LVT ``BUFx4``, ``BUFx8``
+and ``BUFx12``.
 
-The first tree (run ``cts_first`` in runs/) measured at SS:
+Measured at SS on the database after the tree and its timing repair (run ``cts_strip``, flow log
+``4_1_cts`` and a latency listing of every register clock pin):
 
 ==========================  ======================================================
 Item                        Value
 ==========================  ======================================================
 ``clk`` sinks               12,779 registers on the register tree, 4,218 on channel 1
-Register tree               7 to 8 buffer levels, 1,732 buffers, 1,509 leaf buffers
-Channel 1 tree              5 to 6 levels below the clock gate, 552 buffers
-``clk`` insertion delay     317 ps (earliest register) to 649 ps (a channel 1 register)
-``clk`` skew                332 ps at SS, mostly between channel 1 and the register tree
-``hclk`` insertion delay    79 to 95 ps, 16 ps of skew
+Register tree               7 to 8 buffer levels, 1,724 buffers, 1,501 leaf buffers
+Channel 1 tree              5 to 6 levels below the clock gate, 557 buffers
+Clock gate                  clock pin at 190 ps, gated clock at 214 ps
+Register tree arrival       464 ps (10th percentile), 487 ps (median), 547 ps (90th)
+Channel 1 arrival           470 ps (10th percentile), 525 ps (median), 693 ps (90th),
+                            865 ps at most
+``clk`` skew                307 ps as the tree step reports it (334 to 641 ps)
+``hclk``                    2 buffer levels, 79 to 95 ps, 16 ps of skew
 ==========================  ======================================================
 
-The channel 1 branch is not balanced against the register tree. The tree builder places the clock
-gate near the centre of its registers on a short branch of its own (143 ps), and the 6 levels below
-it add about 500 ps, while the register tree reaches its registers in about 330 ps. The flow's timing
-repair absorbs the difference, at the cost of hold buffers on the paths into channel 1. Balancing
-the two, for example by a delay at the root of the register tree, is open work.
+A few registers near the root of the register tree arrive at 89 ps. The first tree (run
+``cts_first``) left the clock gate 100 um west of the region, next to an always-on neighbour, and
+its channel 1 registers arrived up to 845 ps. Moving it to the region edge brought channel 1 to the
+register tree's median, but the tail of the channel 1 tree is still about 150 ps late after repair
+and legalization, and balancing it is open work.
 
 Supply
 ------

@@ -10,3 +10,5 @@ place_unconstrained,2026-12-20,dc135a4,detailed placement report (failed),-443.0
 place_repaired,2026-12-20,98147ff,placement and timing repair,-2.3,-3.2,-0.2,0,,,103249,ideal clocks at SS; -243.5 ps before repair (runs/place_repaired.rst)
 cts_first,2026-12-20,98147ff,clock tree and repair,-21.8,-73.2,-87.9,,,,,clk skew 332 ps at SS; 1330 hold buffers and RSZ-0064 (doc/specification.rst Clock tree)
 place_strip_11,2026-12-20,215da82,detailed placement,-171.6,-339.4,-14.0,0,,,102751,east strip 11 um (MTP_EAST_STRIP_MIN=11): TNS -35206 to -339 ps against place_repaired before repair
+place_strip_repaired,2026-12-20,215da82,placement and timing repair,-18.7,-42.7,-0.1,0,,,103263,11 um strip; u_ch1 input buffers join the domain after repair
+cts_strip,2026-12-20,f1b6a50,clock tree and repair,-0.5,-0.5,2.7,,,,,clock gate at the region edge; 5291 hold buffers; clk skew 307 ps (doc/specification.rst Clock tree)

@@ -3,6 +3,9 @@
 include = ["signoff/mtp.limits.toml", "signoff/mtp.sources.toml"]
 design = "design.json"
 
+# About 100,000 cells: give every tool four times its usual time
+patience = 4
+
 [vars]
 flow_results = "build/flow/results/asap7/mtp/base"
 
