@@ -175,26 +175,23 @@ Check              Bad input                                                   E
 Last run
 --------
 
-No placed or final database existed yet, because the floorplan stopped in the power grid step
-(PSM-0069 on VSS). The netlist checks therefore ran on the synthesized database ``1_synth.odb``
-(101,454 cells with scan flops, chains not yet stitched), with the RTL and flow of the same checkout.
+``make -k checks`` ran on the placed and repaired database of run ``place_repaired``
+(``3_place.odb``, 103,249 logic cells, chains stitched), with the RTL of commit 74b5b06 and the flow
+of commit 98147ff.
 
 ===================  ==================================================================  =========
 Check                Figures                                                             Result
 ===================  ==================================================================  =========
 ``xreset``           4,346 samples over 400 cycles, 0 unknown; ``ch1_reset`` fell at     pass
                      58 ns
-``clamp-check``      607 nets leave PD_CH1 through 607 clamps, enabled from the          pass by
-                     isolation register through one OR2 with ``test_mode``;              name
-                     placement not checked
-``xprop``            26,767 nets forced; 180 requests answered, 94 of them on channel 0  pass
-                     after the loss; 54 unknown events in both runs, 0 caused by the
-                     forcing
-``vt-report``        on ``2_3_floorplan_tapcell.odb``, run by hand: 19.0% SLVT of        pass at
-                     91,527 logic cells, utilization 50.2%                               floorplan
-``scan-sim``         not run by the target, for want of a stitched database. On a        not run
-                     netlist stitched from ``1_synth.odb`` by the flow's own stitching
-                     procedure in a scratch session (unplaced, so in name order), all 8
-                     chains of 2,554 to 2,555, 2,109 and 86 flops passed
-``checks-selftest``  each check failed on its bad input with the expected finding        pass
+``scan-sim``         8 chains of 2,555 to 2,556, 2,109 and 78 flops; 5,176 shift         pass
+                     cycles, every compared bit right (Verilator build 211 s)
+``clamp-check``      27,016 cells in the switched domain; 609 nets leave it through      pass
+                     609 clamps, each enabled from the isolation register through one
+                     OR2 with ``test_mode`` and buffers
+``xprop``            28,068 nets forced unknown at 427 ns; all 180 requests answered,    pass
+                     94 on channel 0 after the loss; 54 unknown events in both runs,
+                     0 caused by the forcing
+``vt-report``        17.2% SLVT of 103,249 logic cells, utilization 52.1%                pass
+``checks-selftest``  not run in this pass; it last passed on the synthesized database    not run
 ===================  ==================================================================  =========

@@ -50,3 +50,30 @@ Configuration
 After core reset every HDM range is disabled, so every request is answered as a decode miss until
 software programs the ranges. Program ``HDM_BASE_i``, ``HDM_LIMIT_i`` and ``HDM_DPA_i`` before setting
 ``HDM_CTRL_i.enable``. Change a range only while no traffic decodes through it.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views``, from the database after the
+ECO stage:
+
+=======================  ==============================================================
+File                     Content
+=======================  ==============================================================
+``mtp.gds``              the layout, with the kit's cells merged
+``mtp.lef``              abstract with pins and obstructions
+``mtp_slow.lib``         timing model at SS (0.63 V, 100 C), written in its own session
+``mtp_fast.lib``         timing model at FF, written in its own session, so that it does
+                         not take the slow corner's clock-to-output delays
+``mtp.v``                final netlist, without taps, fill and decaps
+``mtp.spef``             parasitics extracted by OpenRCX
+``sdc/``                 the constraints of ``func``, ``ch1off`` (with ``func``) and
+                         ``shift``
+``mtp.upf``              the power intent
+``ir/``                  static drop maps of ``VDD`` and ``VDD_CH1`` from the flow's
+                         own drop analysis at the final report
+=======================  ==============================================================
+
+The Liberty views come from the flow's SDC, which sets a driving cell on every input, so their
+input arcs include that driver. The macros have a typical timing view only, so every figure of the
+views that passes through a macro is an estimate.

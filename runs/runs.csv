@@ -12,3 +12,4 @@ cts_first,2026-12-20,98147ff,clock tree and repair,-21.8,-73.2,-87.9,,,,,clk ske
 place_strip_11,2026-12-20,215da82,detailed placement,-171.6,-339.4,-14.0,0,,,102751,east strip 11 um (MTP_EAST_STRIP_MIN=11): TNS -35206 to -339 ps against place_repaired before repair
 place_strip_repaired,2026-12-20,215da82,placement and timing repair,-18.7,-42.7,-0.1,0,,,103263,11 um strip; u_ch1 input buffers join the domain after repair
 cts_strip,2026-12-20,f1b6a50,clock tree and repair,-0.5,-0.5,2.7,,,,,clock gate at the region edge; 5291 hold buffers; clk skew 307 ps (doc/specification.rst Clock tree)
+route_first,2026-12-20,98147ff,global route and repair (failed),,,,0,,,,GRT without overflow (31.6% usage); DPL-0036 on four long-wire buffers of repair_design inside global route (runs/route.rst)
