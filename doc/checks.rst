@@ -175,23 +175,25 @@ Check              Bad input                                                   E
 Last run
 --------
 
-``make -k checks`` ran on the placed and repaired database of run ``place_repaired``
-(``3_place.odb``, 103,249 logic cells, chains stitched), with the RTL of commit 74b5b06 and the flow
-of commit 98147ff.
+``make -k checks`` ran on the final database of run ``finish_strip`` (``6_final.odb``, routed, 117,263
+logic cells), with the RTL of commit 74b5b06 and the flow of commit f1b6a50.
 
 ===================  ==================================================================  =========
 Check                Figures                                                             Result
 ===================  ==================================================================  =========
 ``xreset``           4,346 samples over 400 cycles, 0 unknown; ``ch1_reset`` fell at     pass
-                     58 ns
-``scan-sim``         8 chains of 2,555 to 2,556, 2,109 and 78 flops; 5,176 shift         pass
-                     cycles, every compared bit right (Verilator build 211 s)
-``clamp-check``      27,016 cells in the switched domain; 609 nets leave it through      pass
+                     58 ns (RTL)
+``scan-sim``         8 chains of 2,555 to 2,556, 2,109 and 78 flops through 117,273      pass
+                     cells; every compared bit right (Verilator build 190 s)
+``clamp-check``      29,440 cells in the switched domain; 609 nets leave it through      pass
                      609 clamps, each enabled from the isolation register through one
                      OR2 with ``test_mode`` and buffers
-``xprop``            28,068 nets forced unknown at 427 ns; all 180 requests answered,    pass
+``xprop``            30,416 nets forced unknown at 427 ns; all 180 requests answered,    pass
                      94 on channel 0 after the loss; 54 unknown events in both runs,
                      0 caused by the forcing
-``vt-report``        17.2% SLVT of 103,249 logic cells, utilization 52.1%                pass
+``vt-report``        15.2% SLVT of 117,263 logic cells, utilization 54.6%                pass
 ``checks-selftest``  not run in this pass; it last passed on the synthesized database    not run
 ===================  ==================================================================  =========
+
+The placed database of run ``place_repaired`` gave the same results earlier (17.2% SLVT, 52.1%
+utilization, 27,016 cells in the switched domain).

@@ -312,7 +312,8 @@ The registers are 32 bits wide, on word addresses of the AHB port, and live in t
 access waits (``ahb_hreadyout`` low) while it crosses to the core domain and back, about 6 ``hclk``
 cycles. A transfer with ``ahb_hsize`` other than 010 gets an ERROR response. ``ahb_haddr[1:0]`` is ignored, and
 SEQ and NONSEQ transfers are handled alike. Reading an
-address that holds no register gives 0, and a write there is ignored. Fields not listed read 0.
+address that holds no register gives 0, and a write there is ignored. Fields not listed read 0, and
+writes to them are ignored. Every writable field lies in bits 23:0, so ``ahb_hwdata[31:24]`` is never read.
 
 ======  ============  ======  ===========  =============================================================
 Offset  Name          Access  Reset        Fields

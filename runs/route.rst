@@ -40,4 +40,17 @@ resources with 1.28 m of wire:
    M7              879997         54276            6.17%             0 /  0 /  0
    Total          6420625       1832932           28.55%             0 /  0 /  0
 
-@DETAILED_ROUTE@
+Detailed routing (``detailed_route``, eight threads) took 1 hour 51 minutes and 43 GB of memory at
+its peak. Violations after each pass fell from 44,989 to 8,005, 6,162, 258 and 22, and four were
+left after all 64 passes, every one a metal spacing on M4 at a read-return macro::
+
+   violation type: Metal Spacing
+     srcs: net:u_ch0/read_data0\[0\] inst:u_ch0/u_read_buffer/u_beat0/u_macro
+     bbox = (58.0540, 62.2080) - (58.0900, 62.2560) on Layer M4
+
+The four are the wires to ``rd_out[0]`` of the four read-return macros. That pin lies at the top end
+of the macro's pin column, and the write-data macro of the same column abuts the read-return macro
+there, so the pin's wire has no room to leave it clear of the next macro's obstruction. The fix
+belongs to the floorplan: the two macros of a column need a gap of a few tracks between them.
+check_antennas found no violation; the kit's LEF has no antenna rules.
+

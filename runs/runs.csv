@@ -13,3 +13,5 @@ place_strip_11,2026-12-20,215da82,detailed placement,-171.6,-339.4,-14.0,0,,,102
 place_strip_repaired,2026-12-20,215da82,placement and timing repair,-18.7,-42.7,-0.1,0,,,103263,11 um strip; u_ch1 input buffers join the domain after repair
 cts_strip,2026-12-20,f1b6a50,clock tree and repair,-0.5,-0.5,2.7,,,,,clock gate at the region edge; 5291 hold buffers; clk skew 307 ps (doc/specification.rst Clock tree)
 route_first,2026-12-20,98147ff,global route and repair (failed),,,,0,,,,GRT without overflow (31.6% usage); DPL-0036 on four long-wire buffers of repair_design inside global route (runs/route.rst)
+route_strip,2026-12-20,f1b6a50,detailed route,,,,0,4,,,1 h 51 min on 8 threads; 4 M4 spacing violations at rd_out[0] of the abutting read-return macros (runs/route.rst)
+finish_strip,2026-12-20,f1b6a50,final report and GDS,-188.6,,-118.1,0,4,15789,117263,flow's own extraction; setup at SS and hold at FF; flow drop analysis VDD 4.89% VDD_CH1 3.58% VSS 3.35% (runs/route.rst)

@@ -102,6 +102,11 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "the registers sit on word addresses and take only 32-bit transfers, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
 
 [[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every writable register field lies in bits 23:0, and writes to the other bits are ignored"
+
+[[allow]]
 what = "constant_output"
 names = ["s2m_ndr_opcode", "s2m_drs_opcode"]
 reason = "every NDR is Cmp and every DRS is MemData, both coded 000"
