@@ -15,3 +15,4 @@ cts_strip,2026-12-20,f1b6a50,clock tree and repair,-0.5,-0.5,2.7,,,,,clock gate 
 route_first,2026-12-20,98147ff,global route and repair (failed),,,,0,,,,GRT without overflow (31.6% usage); DPL-0036 on four long-wire buffers of repair_design inside global route (runs/route.rst)
 route_strip,2026-12-20,f1b6a50,detailed route,,,,0,4,,,1 h 51 min on 8 threads; 4 M4 spacing violations at rd_out[0] of the abutting read-return macros (runs/route.rst)
 finish_strip,2026-12-20,f1b6a50,final report and GDS,-188.6,,-118.1,0,4,15789,117263,flow's own extraction; setup at SS and hold at FF; flow drop analysis VDD 4.89% VDD_CH1 3.58% VSS 3.35% (runs/route.rst)
+signoff_first,2026-12-20,3295435,full sign-off (FAIL),-188.6,-22940,-254.3,0,0,15789,117263,21 checks pass including drc lvs gatesim equiv crossings; fails listed in signoff/pending (runs/signoff_first.rst)

@@ -310,7 +310,9 @@ def main():
     # Outline and utilization
     ratio = die_width / die_height
     check.report(abs(ratio - aspect) <= 0.02, "aspect ratio", f"{die_width:.2f} x {die_height:.2f} um, {ratio:.3f} against {aspect}")
-    area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in insts) / dbu / dbu
+    # Fill and decaps fill the free rows of a routed database, so they do not count
+    counted = [i for i in insts if not i.getMaster().getName().startswith(("FILLER", "DECAP"))]
+    area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in counted) / dbu / dbu
     core_area = um(core.dx(), dbu) * um(core.dy(), dbu)
     measured = area / core_area
     check.report(abs(measured - utilization) <= tolerance, "utilization",
