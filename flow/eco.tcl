@@ -11,9 +11,19 @@ set reports [mtp::setting REPORTS_DIR]
 mtp::wrap_detailed_placement
 set_propagated_clock [all_clocks]
 
-# Time the routed design with extracted parasitics
+# Time the routed design with extracted parasitics, read for each corner
+# extract_parasitics alone leaves the timer on its estimates, so the SPEF is written and read back.
+proc mtp::extract {name} {
+  extract_parasitics -ext_model_file [mtp::setting RCX_RULES]
+  set spef [file join [mtp::setting RESULTS_DIR] $name.spef]
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [mtp::setting RCX_RULES]
+mtp::extract 7_eco_before
 set before [list [mtp::scene_slack slow max] [mtp::scene_slack fast min]]
 utl::info FLW 1001 "Before the ECO: setup WNS [lindex $before 0] ps at SS, hold WNS [lindex $before 1] ps at FF"
 
@@ -65,7 +75,7 @@ mtp::connect_supplies
 if {[mtp::check_supplies] > 0} {
   utl::error FLW 1003 "Supply pins open or on the wrong rail after the ECO."
 }
-extract_parasitics -ext_model_file [mtp::setting RCX_RULES]
+mtp::extract 7_eco_after
 set after [list [mtp::scene_slack slow max] [mtp::scene_slack fast min]]
 utl::info FLW 1004 "After the ECO: setup WNS [lindex $after 0] ps at SS, hold WNS [lindex $after 1] ps at FF"
 orfs_write_db [file join [mtp::setting RESULTS_DIR] 6_1_fill.odb]

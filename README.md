@@ -99,7 +99,8 @@ Open, in signoff/pending with their figures (runs/signoff_first.rst):
 - 4 routing markers where the two macros of a column abut.
 - Sign-off's rtl check finds register next states that differ from the RTL, while gatesim and
   equiv pass; the cause is not known yet.
-- `make views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, UPF, IR maps) is written; its
-  abstracts have not been made from this database yet.
+- `make views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, UPF, IR maps) was run step by
+  step by hand on this database, each Liberty view in a session of its own (2,040 pins a view); the
+  target itself waits for the ECO stage and has not run.
 - The design has 103,904 cells after synthesis, about twice the planned 50,000.
 - `signoff` is the project's sign-off command and a required tool. Nothing is signed off.
