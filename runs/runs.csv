@@ -16,3 +16,4 @@ route_first,2026-12-20,98147ff,global route and repair (failed),,,,0,,,,GRT with
 route_strip,2026-12-20,f1b6a50,detailed route,,,,0,4,,,1 h 51 min on 8 threads; 4 M4 spacing violations at rd_out[0] of the abutting read-return macros (runs/route.rst)
 finish_strip,2026-12-20,f1b6a50,final report and GDS,-188.6,,-118.1,0,4,15789,117263,flow's own extraction; setup at SS and hold at FF; flow drop analysis VDD 4.89% VDD_CH1 3.58% VSS 3.35% (runs/route.rst)
 signoff_first,2026-12-20,3295435,full sign-off (FAIL),-188.6,-22940,-254.3,0,0,15789,117263,21 checks pass including drc lvs gatesim equiv crossings; fails listed in signoff/pending (runs/signoff_first.rst)
+eco_first,2026-12-20,e42de42,ECO timing repair (failed),-188.6,,-119.8,,4,,,RSZ-0074 in repair_timing after global_route -start_incremental on the routed database (runs/eco_first.rst)

@@ -91,7 +91,8 @@ Closed:
 Open, in signoff/pending with their figures (runs/signoff_first.rst):
 
 - Timing: setup -188.6 ps and hold -119.8 ps on the routed design, because no repair has run since
-  the clock tree. The ECO stage (`make eco`) is written and has not been run.
+  the clock tree. The ECO stage (`make eco`) stopped in its timing repair on its first run
+  (RSZ-0074, runs/eco_first.rst).
 - Clock tree: 307 ps of skew on `clk`, the channel 1 tree's tail late; port registers up to 143 ps
   from the mean arrival; clock and data slews over the limits in channel 1.
 - Static drop over 2.4% on all three nets: the always-on east strip has no `VDD` bump, and the
