@@ -16,6 +16,7 @@ The timing repair then found 1,053 violating endpoints, reached -85.4 ps after 5
 
 The stage calls ``global_route -start_incremental`` ahead of the repair, so the resizer takes the
 parasitics of changed nets from global routes, and on a database loaded from disk after detailed
-routing it found no complete global route for this net. Nothing was written. The next attempt runs
-the repair before opening the incremental routing, with the changed nets estimated from placement,
-and routes them in one incremental global and detailed route afterwards.
+routing it found no complete global route for this net. Nothing was written. A second try with a full
+``global_route`` ahead of ``-start_incremental`` stopped on the same net with the same message, so the
+missing route is not only a matter of the loaded database. The cause is not found yet; the net
+``u_ch1/u_queue/net15570`` (9 pins, driven by a placement buffer inside the region) is where to start.
