@@ -16,7 +16,8 @@ The timing repair then found 1,053 violating endpoints, reached -85.4 ps after 5
 
 The stage calls ``global_route -start_incremental`` ahead of the repair, so the resizer takes the
 parasitics of changed nets from global routes, and on a database loaded from disk after detailed
-routing it found no complete global route for this net. Nothing was written. A second try with a full
-``global_route`` ahead of ``-start_incremental`` stopped on the same net with the same message, so the
-missing route is not only a matter of the loaded database. The cause is not found yet; the net
+routing it found no complete global route for this net. Nothing was written. A second try with a plain
+``global_route`` added ahead of ``-start_incremental`` stopped on the same net with the same message.
+Its log holds no line of the global router, so whether that call rerouted the design is not known.
+The cause is not found yet; the net
 ``u_ch1/u_queue/net15570`` (9 pins, driven by a placement buffer inside the region) is where to start.
