@@ -37,6 +37,7 @@ figures rest on the typical-only SRAM timing and are estimates.
 | Bench coverage | 90% | 100% of lines, 99.8% of branches | bench |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | bench |
 | CI time | about 20 minutes | 20.6 minutes on a clean clone | `.ci/run` |
+
 ## Using it
 
 You need the installed tools: the `signoff` sign-off command, OpenROAD-flow-scripts with the ASAP7
