@@ -33,10 +33,15 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair setup and hold with the routing open for incremental changes
+# Repair slew, setup and hold with the routing open for incremental changes
+# The resizer estimates the nets that it changes from placement. With the global-route source it
+# looked for global routes of changed nets in a database loaded after detailed routing, found only
+# part of one net's route, and stopped (RSZ-0074). Unchanged nets keep their extracted parasitics.
 remove_fillers
 global_route -start_incremental
+est::set_parasitics_src placement
 set_dont_use [mtp::setting DONT_USE_CELLS]
+repair_design -verbose
 repair_timing -setup_margin 0 -hold_margin [mtp::setting HOLD_SLACK_MARGIN] -repair_tns 100 -verbose
 set_placement_padding -global -left [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT] \
   -right [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT]

@@ -28,6 +28,7 @@ export MTP_MACRO_ROW_UNITS = u_read_buffer u_write_buffer
 export MTP_CH0_PORT_INSTANCE = u_ch0_port
 export MTP_MACRO_CHANNEL = 16.0
 export MTP_MACRO_SOUTH = 10.0
+export MTP_MACRO_STACK_GAP = 1.0
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 

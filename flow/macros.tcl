@@ -82,11 +82,14 @@ utl::info FLW 954 [format "Channel 0 columns from x %.2f (link logic %.0f um2) a
   $left_x $link_area $bottom_y $port_area]
 
 # Stand each channel's macros as two facing columns, pins toward the channel between them
+# The macros of a column stand a few rows apart: abutted, the wire to the top pin of the lower macro
+# had no room to clear the upper macro's obstruction and broke the M4 spacing rule.
 proc mtp::place_columns {rams left_x bottom_y ram_width ram_height channel_width} {
   set right_x [expr {$left_x + $ram_width + $channel_width}]
+  set upper_y [expr {$bottom_y + ceil(($ram_height + [mtp::setting MTP_MACRO_STACK_GAP]) / $mtp::row_height - 1e-9) * $mtp::row_height}]
   set places [list \
     [list $left_x $bottom_y MY] [list $right_x $bottom_y R0] \
-    [list $left_x [expr {$bottom_y + $ram_height}] MY] [list $right_x [expr {$bottom_y + $ram_height}] R0]]
+    [list $left_x $upper_y MY] [list $right_x $upper_y R0]]
   foreach macro $rams place $places {
     lassign $place x y orient
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orient
@@ -100,7 +103,7 @@ place_macro -macro_name [$regfile(0) getName] -location [list $regfile_x $bottom
 # Halos meet the region edge and the keep-out, so no row sliver too narrow for a strap is left.
 set left_x [mtp::snap_down [expr {$region_x1 - $halo - $block_width}] $mtp::site_width]
 set bottom_y [expr {$core_y0 + [mtp::snap [expr {$keepout_y1 + $halo - $core_y0}] $mtp::row_height]}]
-if {$left_x < $region_x0 + $halo || $bottom_y + 2 * $ram_height > $core_y1 - $halo} {
+if {$left_x < $region_x0 + $halo || $bottom_y + 2 * $ram_height + [mtp::setting MTP_MACRO_STACK_GAP] > $core_y1 - $halo} {
   utl::error FLW 955 [format "Channel 1 columns (%.1f x %.1f um) do not fit in the region above the keep-out." \
     $block_width [expr {2 * $ram_height}]]
 }

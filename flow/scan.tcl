@@ -183,11 +183,9 @@ proc mtp::scan_output {chain switched last_net} {
     }
   }
   set name [expr {$switched ? "scan_out_clamp_$chain" : "scan_out_buffer_$chain"}]
-  foreach other {scan_out_clamp scan_out_buffer} {
-    set old [$block findInst ${other}_$chain]
-    if {$old ne "NULL" && "${other}_$chain" ne $name} {
-      odb::dbInst_destroy $old
-    }
+  set old [$block findInst scan_out_clamp_$chain]
+  if {$old ne "NULL" && !$switched} {
+    odb::dbInst_destroy $old
   }
   set driver [$block findInst $name]
   if {$driver eq "NULL"} {
@@ -201,6 +199,19 @@ proc mtp::scan_output {chain switched last_net} {
   }
   [$driver findITerm A] disconnect
   [$driver findITerm A] connect $last_net
+
+  # Buffer a clamp's output at the port, since the port budget expects a buffer at every port
+  if {$switched} {
+    set buffer [$block findInst "scan_out_buffer_$chain"]
+    if {$buffer eq "NULL"} {
+      set buffer [odb::dbInst_create $block [mtp::flavour_cell BUFx2] "scan_out_buffer_$chain"]
+      set clamp_net [odb::dbNet_create $block "scan_out_clamped_$chain"]
+      [$driver findITerm Y] disconnect
+      [$driver findITerm Y] connect $clamp_net
+      [$buffer findITerm A] connect $clamp_net
+      [$buffer findITerm Y] connect $port_net
+    }
+  }
 
   # Start it beside the last flop, or for PD_CH1 beside the nearest clamp gate outside the region
   set anchor [[[lindex [mtp::net_driver $last_net] 1] getInst] getLocation]
@@ -221,7 +232,31 @@ proc mtp::scan_output {chain switched last_net} {
   }
   $driver setLocation {*}$anchor
   $driver setPlacementStatus PLACED
+  if {$switched} {
+    $buffer setLocation {*}$anchor
+    $buffer setPlacementStatus PLACED
+  }
   return $name
+}
+
+# Buffer a scan input at its port, and return the net that the chain starts from
+proc mtp::scan_input {chain} {
+  set block [mtp::block]
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set name "scan_in_buffer_$chain"
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [mtp::flavour_cell BUFx2] $name]
+    [$buffer findITerm A] connect [$bterm getNet]
+    [$buffer findITerm Y] connect [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [[$buffer findITerm Y] getNet]
 }
 
 # Stitch chains by clock and domain, in location order, and write their order
@@ -302,7 +337,7 @@ proc mtp::scan_stitch {} {
         }
       }
 
-      set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      set previous [mtp::scan_input $chain]
       foreach inst $members {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
