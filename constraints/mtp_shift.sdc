@@ -9,6 +9,11 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
+# No chain mixes the two clocks, so every path between them is a functional crossing that ends at a
+# scan flop, which takes SI in shift, or at a synchronizer as in the functional mode. Shift has no
+# timing between the clocks to keep.
+set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks hclk]
+
 # Test controls
 # Hold test_mode and scan_en high for shift. test_mode opens the clock gates, bypasses the reset
 # synchronizers and releases the channel 1 clamps, and scan_en selects the chains.

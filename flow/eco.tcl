@@ -27,6 +27,60 @@ mtp::extract 7_eco_before
 set before [list [mtp::scene_slack slow max] [mtp::scene_slack fast min]]
 utl::info FLW 1001 "Before the ECO: setup WNS [lindex $before 0] ps at SS, hold WNS [lindex $before 1] ps at FF"
 
+# Put a chain of buffers in front of the reset synchronizers' asynchronous pins
+proc mtp::delay_reset_pins {} {
+  set block [mtp::block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set stages [mtp::setting MTP_RESET_DELAY_STAGES]
+  set groups [dict create]
+  foreach name [mtp::setting MTP_RESET_SYNC_CELLS] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 1005 "Reset synchronizer flop $name is not in the design."
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[lsearch -exact {SETN RESETN} [[$iterm getMTerm] getName]] < 0 || $net eq "NULL"} {
+        continue
+      }
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins] != 1} {
+      utl::error FLW 1006 "Reset synchronizer flop $name has [llength $pins] connected asynchronous pins."
+    }
+    dict lappend groups [[[lindex $pins 0] getNet] getName] [lindex $pins 0]
+  }
+  dict for {net_name pins} $groups {
+    set net [$block findNet $net_name]
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+    set prefix "reset_delay_[$net getId]"
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $master ${prefix}_$stage]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block ${prefix}_net_$stage]
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    utl::info FLW 1007 "Delayed $net_name by $stages buffers into [llength $pins] reset synchronizer pins."
+  }
+}
+
 # Record every cell, so that the nets of new, moved and resized cells can be found afterwards
 set cells [dict create]
 foreach inst [$block getInsts] {
@@ -41,6 +95,7 @@ remove_fillers
 global_route -start_incremental
 est::set_parasitics_src placement
 set_dont_use [mtp::setting DONT_USE_CELLS]
+mtp::delay_reset_pins
 repair_design -verbose
 repair_timing -setup_margin 0 -hold_margin [mtp::setting HOLD_SLACK_MARGIN] -repair_tns 100 -verbose
 set_placement_padding -global -left [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT] \

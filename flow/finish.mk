@@ -9,3 +9,12 @@ export POST_FINAL_REPORT_TCL = $(MTP_FLOW)/finish_post.tcl
 # Drop analysis of both supplies at the slow corner's voltage
 export PWR_NETS_VOLTAGES = VDD 0.63 VDD_CH1 0.63
 export GND_NETS_VOLTAGES = VSS 0.0
+
+# ECO: delay stages in front of the reset synchronizers' asynchronous pins
+# In shift, test_mode bypasses the synchronizers and the tester drives rst_n and hresetn on the shift
+# clocks. The synchronizer flops sit late on the tree, and their removal checks missed by up to 55 ps
+# at SS and 32 ps at FF with only the port buffer in front (run signoff_first). A BUFx2 adds about
+# 25 ps at SS and 13 ps at FF, so six of them leave margin at both corners. The functional paths are
+# bounded by one core period, which the stages do not approach.
+export MTP_RESET_SYNC_CELLS = u_rst_core/u_stage1 u_rst_core/u_stage2 u_rst_fabric/u_stage1 u_rst_fabric/u_stage2
+export MTP_RESET_DELAY_STAGES = 6
