@@ -12,3 +12,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # the domain step, and an always-on buffer it drops deep inside the region cannot be legalized
 # (DPL-0036). Timing is repaired after the tree and by the ECO on the routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Clock nets stay on the layers whose resistance the tree was built with (M5 model)
+export MTP_CLOCK_ROUTING_LAYERS = M4-M7
