@@ -139,3 +139,77 @@ proc mtp::report_tree {file} {
   }
   close $handle
 }
+
+# Put the tree below each always-on clock gate whose registers are all in PD_CH1 into the region
+# The tree builder places these buffers among their sinks, but the domain step took any that it could
+# not tie to the domain by its neighbours for always-on cells and moved them to the region's edges.
+# In run cts_strip that left 418 of 557 channel 1 tree buffers on the edges, with wires across the
+# region and the channel 1 registers clocked up to 300 ps after the rest.
+proc mtp::join_gated_trees {} {
+  set block [mtp::block]
+  set region [mtp::region]
+  set group [$block findGroup $mtp::region_name]
+  lassign [mtp::region_box] x0 y0 x1 y1
+  set margin [mtp::to_dbu 1.0]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getRegion] eq $region} {
+      continue
+    }
+    set buffers {}
+    set sinks_outside 0
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        } elseif {[$inst getRegion] ne $region && ![[$inst getMaster] isBlock]} {
+          incr sinks_outside
+        }
+      }
+    }
+    utl::info FLW 946 "[$gate getName]: [llength $buffers] tree buffers, $sinks_outside sinks outside $mtp::region_name."
+    if {$sinks_outside > 0 || [llength $buffers] == 0} {
+      continue
+    }
+    set moved 0
+    foreach inst $buffers {
+      if {[$inst getRegion] ne $region} {
+        $region addInst $inst
+        $group addInst $inst
+      }
+      lassign [$inst getLocation] x y
+      set width [[$inst getMaster] getWidth]
+      set inside_x [expr {min(max($x, $x0 + $margin), $x1 - $margin - $width)}]
+      if {$inside_x != $x} {
+        $inst setLocation $inside_x $y
+        incr moved
+      }
+    }
+    utl::info FLW 947 "Put the [llength $buffers] buffers of the tree below [$gate getName] into $mtp::region_name, $moved of them moved inside."
+  }
+}
+
+# Join the gated trees to the region as soon as the tree builder has made them
+proc mtp::wrap_clock_tree_synthesis {} {
+  if {[info commands ::mtp::stock_clock_tree_synthesis] ne ""} {
+    return
+  }
+  rename ::clock_tree_synthesis ::mtp::stock_clock_tree_synthesis
+  proc ::clock_tree_synthesis {args} {
+    ::mtp::stock_clock_tree_synthesis {*}$args
+    ::mtp::join_gated_trees
+  }
+}
