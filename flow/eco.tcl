@@ -87,12 +87,11 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair slew, setup and hold with the routing open for incremental changes
+# Repair slew, setup and hold
 # The resizer estimates the nets that it changes from placement. With the global-route source it
 # looked for global routes of changed nets in a database loaded after detailed routing, found only
 # part of one net's route, and stopped (RSZ-0074). Unchanged nets keep their extracted parasitics.
 remove_fillers
-global_route -start_incremental
 est::set_parasitics_src placement
 set_dont_use [mtp::setting DONT_USE_CELLS]
 mtp::delay_reset_pins
@@ -100,7 +99,23 @@ repair_design -verbose
 repair_timing -setup_margin 0 -hold_margin [mtp::setting HOLD_SLACK_MARGIN] -repair_tns 100 -verbose
 set_placement_padding -global -left [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT] \
   -right [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT]
+
+# Lock every unchanged cell while new and resized cells are legalized
+# Left free, the legalizer shifted about 89,000 routed cells by a fraction of a micron to make room,
+# and 16,087 nets had to be routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 mtp::connect_supplies
 
 # Remove the wires of every net whose cells changed, then route them again
@@ -125,7 +140,14 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 1002 "Routing [dict size $touched] nets again."
-global_route -end_incremental
+
+# Route the whole design globally for the guides, then detail-route the nets left without wires
+# The incremental global router, started on the database loaded from disk, spent over 40 minutes on
+# 16,087 changed nets without finishing, and 18 minutes on 8,747. A full global route took four
+# minutes in the route stage.
+set_routing_layers -signal [mtp::setting MIN_ROUTING_LAYER]-[mtp::setting MAX_ROUTING_LAYER] \
+  -clock [mtp::setting MTP_CLOCK_ROUTING_LAYERS]
+global_route -congestion_iterations 30 -verbose
 detailed_route -output_drc [file join $reports 7_eco_drc.rpt] -verbose 1
 check_antennas -report_file [file join $reports 7_eco_antennas.log]
 
