@@ -123,37 +123,36 @@ Clock tree
 ``flow/cts_post.tcl``). The register tree serves every always-on register from the ``clk`` pin. The
 channel 1 tree starts at the always-on clock gate ``u_ch1_power/u_clock_gate/u_icg`` and serves the
 registers of ``u_ch1``. The tree builder puts the clock gate at the centre of its registers, and the
-domain step then moves it just across the nearest edge of the region, where it stays always-on. Tree
-buffers that lie inside the region and drive only channel 1 cells join PD_CH1 and ``VDD_CH1``.
-Always-on tree buffers that the builder put inside the region also go just across the nearest edge.
-``hclk`` has its own small tree. The ten macros are taken off the trees while they are built and then
-hung on the nearest leaf of their own tree, so that their clock pins arrive with the registers beside
-them instead of early on a macro tree. Clock wires are estimated on M5, the layer of the trunks, with
-the kit's M5 resistance in place of the platform's average. Tree buffers are LVT ``BUFx4``, ``BUFx8``
-and ``BUFx12``.
+domain step then moves it just across the nearest edge of the region, where it stays always-on. As
+soon as the tree is built, every buffer below the gate joins PD_CH1 and ``VDD_CH1``, since all of its
+registers are in the domain, and stays where the builder put it. Always-on tree buffers that the
+builder put inside the region go just across the nearest edge. ``hclk`` has its own small tree. The
+ten macros are taken off the trees while they are built and then hung on the nearest leaf of their
+own tree, so that their clock pins arrive with the registers beside them instead of early on a macro
+tree. Clock wires are estimated on M5, with the kit's M5 resistance in place of the platform's
+average, and clock nets are routed on M4 to M7, whose resistance is at most that of M5. Tree buffers
+are LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``.
 
-Measured at SS on the database after the tree and its timing repair (run ``cts_strip``, flow log
-``4_1_cts`` and a latency listing of every register clock pin):
+Measured on the database after the tree and its timing repair (run ``cts_clean``, flow log
+``4_1_cts`` and the report ``mtp_cts_tree_repaired.rpt``):
 
 ==========================  ======================================================
 Item                        Value
 ==========================  ======================================================
 ``clk`` sinks               12,779 registers on the register tree, 4,218 on channel 1
-Register tree               7 to 8 buffer levels, 1,724 buffers, 1,501 leaf buffers
-Channel 1 tree              5 to 6 levels below the clock gate, 557 buffers
-Clock gate                  clock pin at 190 ps, gated clock at 214 ps
-Register tree arrival       464 ps (10th percentile), 487 ps (median), 547 ps (90th)
-Channel 1 arrival           470 ps (10th percentile), 525 ps (median), 693 ps (90th),
-                            865 ps at most
-``clk`` skew                307 ps as the tree step reports it (334 to 641 ps)
-``hclk``                    2 buffer levels, 79 to 95 ps, 16 ps of skew
+Channel 1 tree              932 cells below the clock gate, all in PD_CH1
+Clock gate                  clock pin at 138 ps at SS
+``clk`` latency at SS       335 ps to 548 ps (the channel 1 regfile's read clock)
+``clk`` skew                212.8 ps at SS, 127.3 ps at FF
+``hclk``                    75 to 90 ps at SS, 15 ps of skew
+Hold buffers                8,398 from the repair after the tree
 ==========================  ======================================================
 
-A few registers near the root of the register tree arrive at 89 ps. The first tree (run
-``cts_first``) left the clock gate 100 um west of the region, next to an always-on neighbour, and
-its channel 1 registers arrived up to 845 ps. Moving it to the region edge brought channel 1 to the
-register tree's median, but the tail of the channel 1 tree is still about 150 ps late after repair
-and legalization, and balancing it is open work.
+In the earlier run ``cts_strip`` the domain step left 418 of the 557 channel 1 tree buffers
+always-on and moved them to the region's edges, where their wires crossed the region. The channel 1
+registers then arrived at up to 865 ps and the skew was 307 ps. Balancing the gated tree against the
+register tree, and the always-on port registers in the east strip, which the register tree reaches
+only across the region, is open work.
 
 Supply
 ------

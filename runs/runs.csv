@@ -17,3 +17,9 @@ route_strip,2026-12-20,f1b6a50,detailed route,,,,0,4,,,1 h 51 min on 8 threads; 
 finish_strip,2026-12-20,f1b6a50,final report and GDS,-188.6,,-118.1,0,4,15789,117263,flow's own extraction; setup at SS and hold at FF; flow drop analysis VDD 4.89% VDD_CH1 3.58% VSS 3.35% (runs/route.rst)
 signoff_first,2026-12-20,3295435,full sign-off (FAIL),-188.6,-22940,-254.3,0,0,15789,117263,21 checks pass including drc lvs gatesim equiv crossings; fails listed in signoff/pending (runs/signoff_first.rst)
 eco_first,2026-12-20,e42de42,ECO timing repair (failed),-188.6,,-119.8,,4,,,RSZ-0074 in repair_timing after global_route -start_incremental on the routed database (runs/eco_first.rst)
+eco_second,2026-12-20,ea5d3da,ECO repair (stopped in routing),0.3,0,2.4,,,,,placement estimates for changed nets: setup -188.6 to +0.3 and hold -119.8 to +2.4 ps before extraction; incremental global route of 16087 nets unfinished after 40 min (runs/eco_second.rst)
+eco_third,2026-12-20,83abaee,ECO repair (stopped in routing),0.3,0,2.4,,,,,unchanged cells locked: 8747 nets; incremental global route unfinished after 18 min (runs/eco_second.rst)
+place_clean,2026-12-20,5f9ae3d,placement and timing repair,1.1,0.0,,0,,,103168,make signoff from a clean clone; macro columns 1 um apart; ideal clocks at SS; 17.2% SLVT
+cts_clean,2026-12-20,95f24dd,clock tree and repair,0.3,0.0,7.7,,,,,channel 1 tree (932 cells) in PD_CH1; clk skew 212.8 ps at SS; 8398 hold buffers (doc/specification.rst Clock tree)
+grt_clean,2026-12-20,95f24dd,global route,-124.7,-16394,-38.7,0,,,,no repair in the route stage; clock nets on M4 to M7; 27.9% usage
+eco_fourth,2026-12-20,95f24dd,ECO repair (stopped in routing),0.3,0,2.4,,,,,full global route ahead of the incremental one; stopped after a few minutes to leave memory for the clean run (runs/eco_second.rst)
