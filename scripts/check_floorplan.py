@@ -458,6 +458,17 @@ def main():
                 net = scan_flops[name].findITerm("QN").getNet()
                 continue
             if kind == "clamp":
+                # Follow the port buffer after the clamp
+                for _ in range(8):
+                    if clamp_net.getBTerms():
+                        break
+                    loads = [i for i in clamp_net.getITerms() if i.isInputSignal()]
+                    if len(loads) != 1 or len(signal_inputs(loads[0].getInst())) != 1:
+                        break
+                    output = loads[0].getInst().getFirstOutput()
+                    if output is None or output.getNet() is None:
+                        break
+                    clamp_net = output.getNet()
                 ports = [b.getName() for b in clamp_net.getBTerms()]
                 ending = None if ports == [f"scan_out[{index}]"] else f"clamp drives {ports}"
                 chains[index] = (order, "clamp", name)
