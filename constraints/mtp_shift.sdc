@@ -9,10 +9,15 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
+# Crossings between clk and hclk
 # No chain mixes the two clocks, so every path between them is a functional crossing that ends at a
-# scan flop, which takes SI in shift, or at a synchronizer as in the functional mode. Shift has no
-# timing between the clocks to keep.
-set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks hclk]
+# scan flop, which takes SI in shift, or at a synchronizer as in the functional mode. Bound each by one
+# shift period with clock latency ignored, and cut its hold check, which means nothing between the two
+# trees' edges.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Test controls
 # Hold test_mode and scan_en high for shift. test_mode opens the clock gates, bypasses the reset
