@@ -12,10 +12,10 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # Crossings between clk and hclk
 # No chain mixes the two clocks, so every path between them is a functional crossing that ends at a
 # scan flop, which takes SI in shift, or at a synchronizer as in the functional mode. Bound each by one
-# shift period with clock latency ignored, and cut its hold check, which means nothing between the two
-# trees' edges.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# core period with clock latency ignored, as in the functional mode, and cut its hold check, which
+# means nothing between the two trees' edges.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
