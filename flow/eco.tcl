@@ -7,7 +7,6 @@ source $::env(MTP_FLOW)/domains.tcl
 source $::env(MTP_FLOW)/reports.tcl
 
 set block [mtp::block]
-set reports [mtp::setting REPORTS_DIR]
 mtp::wrap_detailed_placement
 set_propagated_clock [all_clocks]
 
@@ -141,24 +140,8 @@ dict for {name net} $touched {
 }
 utl::info FLW 1002 "Routing [dict size $touched] nets again."
 
-# Route the whole design globally for the guides, then detail-route the nets left without wires
-# The incremental global router, started on the database loaded from disk, spent over 40 minutes on
-# 16,087 changed nets without finishing, and 18 minutes on 8,747. A full global route took four
-# minutes in the route stage.
-set_routing_layers -signal [mtp::setting MIN_ROUTING_LAYER]-[mtp::setting MAX_ROUTING_LAYER] \
-  -clock [mtp::setting MTP_CLOCK_ROUTING_LAYERS]
-global_route -congestion_iterations 30 -verbose
-detailed_route -output_drc [file join $reports 7_eco_drc.rpt] -verbose 1
-check_antennas -report_file [file join $reports 7_eco_antennas.log]
-
-# Fill and supplies, then the database for the final report
-filler_placement [mtp::setting FILL_CELLS]
-mtp::connect_supplies
-if {[mtp::check_supplies] > 0} {
-  utl::error FLW 1003 "Supply pins open or on the wrong rail after the ECO."
-}
-mtp::extract 7_eco_after
-set after [list [mtp::scene_slack slow max] [mtp::scene_slack fast min]]
-utl::info FLW 1004 "After the ECO: setup WNS [lindex $after 0] ps at SS, hold WNS [lindex $after 1] ps at FF"
-orfs_write_db [file join [mtp::setting RESULTS_DIR] 6_1_fill.odb]
-orfs_write_sdc [file join [mtp::setting RESULTS_DIR] 6_1_fill.sdc]
+# Write the repaired database for the routing session
+# The routing runs in a session of its own: with both corners' parasitics still loaded, detailed
+# routing went past the machine's 47 GB and was stopped.
+orfs_write_db [file join [mtp::setting RESULTS_DIR] 7_eco_placed.odb]
+orfs_write_sdc [file join [mtp::setting RESULTS_DIR] 7_eco_placed.sdc]

@@ -23,3 +23,6 @@ place_clean,2026-12-20,5f9ae3d,placement and timing repair,1.1,0.0,,0,,,103168,m
 cts_clean,2026-12-20,95f24dd,clock tree and repair,0.3,0.0,7.7,,,,,channel 1 tree (932 cells) in PD_CH1; clk skew 212.8 ps at SS; 8398 hold buffers (doc/specification.rst Clock tree)
 grt_clean,2026-12-20,95f24dd,global route,-124.7,-16394,-38.7,0,,,,no repair in the route stage; clock nets on M4 to M7; 27.9% usage
 eco_fourth,2026-12-20,95f24dd,ECO repair (stopped in routing),0.3,0,2.4,,,,,full global route ahead of the incremental one; stopped after a few minutes to leave memory for the clean run (runs/eco_second.rst)
+route_clean,2026-12-20,95f24dd,detailed route,,,,0,0,,,1 h 36 min on 8 threads and 43.4 GB at peak; 43955 violations after the first pass then 7931 171 10 and 0; macro columns 1 um apart remove the M4 markers
+finish_clean,2026-12-20,95f24dd,final report and GDS,-134.9,,-34.7,0,0,15651,115489,flow's own extraction before the ECO; hold at FF; flow drop analysis VDD 4.60% VDD_CH1 2.99%
+eco_clean_first,2026-12-20,963a852,ECO (killed),4.0,0,10.0,,,,,repair reached +4.0 ps setup and +10.0 ps hold before extraction with 1278 hold and 195 slew buffers; detailed route killed for memory at 43.5 GB with a sign-off early run beside it
