@@ -22,5 +22,5 @@ early:
 	$(SIGNOFF_RUN) --early $(EARLY_DATABASE) -j 4
 
 # Run every check
-signoff-full: $(flow_stamps)/eco.done
+signoff-full: $(flow_stamps)/finish.done
 	$(SIGNOFF_RUN) -j 8

@@ -9,7 +9,7 @@ views_reports = $(FLOW_BUILD)/reports/asap7/mtp/base
 # GDS, LEF abstract, Liberty a corner, netlist, SPEF, SDC by mode, UPF and the IR maps
 # Each Liberty view is written in a session of its own, because with both corners loaded the fast view
 # takes the slow clock-to-output delays.
-views: $(flow_stamps)/eco.done
+views: $(flow_stamps)/finish.done
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/ir
 	$(FLOW_ORFS_LATE) do-generate_abstract CORNERS=slow
 	cp $(views_results)/mtp_slow.lib $(VIEWS_DIR)/mtp_slow.lib
@@ -25,11 +25,12 @@ views: $(flow_stamps)/eco.done
 	@echo "views: written to $(VIEWS_DIR)"; ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc $(VIEWS_DIR)/ir
 
 # Every level to GDS with the ECO, the views, the sign-off command and the project's own checks
-# The checks run even when sign-off fails, and the target fails when either does.
+# The views, sign-off and checks run even when the ECO or sign-off fails, on the newest database (the
+# finished one when the ECO has failed), and the target fails when any step does.
 signoff:
-	$(MAKE) eco
-	$(MAKE) views
 	status=0; \
+	$(MAKE) eco || { echo "signoff: the ECO stage failed; what follows is of the database before it"; status=1; }; \
+	$(MAKE) views || status=1; \
 	$(MAKE) signoff-full || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
