@@ -25,5 +25,6 @@ grt_clean,2026-12-20,95f24dd,global route,-124.7,-16394,-38.7,0,,,,no repair in 
 eco_fourth,2026-12-20,95f24dd,ECO repair (stopped in routing),0.3,0,2.4,,,,,full global route ahead of the incremental one; stopped after a few minutes to leave memory for the clean run (runs/eco_second.rst)
 route_clean,2026-12-20,95f24dd,detailed route,,,,0,0,,,1 h 36 min on 8 threads and 43.4 GB at peak; 43955 violations after the first pass then 7931 171 10 and 0; macro columns 1 um apart remove the M4 markers
 finish_clean,2026-12-20,95f24dd,final report and GDS,-134.9,,-34.7,0,0,15651,115489,flow's own extraction before the ECO; hold at FF; flow drop analysis VDD 4.60% VDD_CH1 2.99%
-eco_clean_first,2026-12-20,963a852,ECO (killed),4.0,0,10.0,,,,,repair reached +4.0 ps setup and +10.0 ps hold before extraction with 1278 hold and 195 slew buffers; detailed route killed for memory at 43.5 GB with a sign-off early run beside it
+eco_clean_first,2026-12-20,963a852,ECO (killed),4.0,0,10.0,,,,,repair reached +4.0 ps setup and +10.0 ps hold before extraction with 1278 hold and 195 slew buffers; detailed route killed for memory at 43.5 GB with a sign-off early run beside it (runs/eco_clean.rst)
 eco_clean_second,2026-12-20,489b483,ECO (killed),4.0,0,10.0,,,,,the same repair; detailed route killed by the kernel at 49 GB with both corners parasitics loaded and nothing beside it; the ECO is now split into a repair session and a routing session
+eco_clean_third,2026-12-20,7d1a13b,ECO routing session (killed),4.0,0,10.0,,,,,routing alone on six threads: 41.7 GB at 20% of the first pass then killed; its global route saw only the 2964 unwired nets (1.03% usage) (runs/eco_clean.rst)
