@@ -14,16 +14,24 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # scan flop, which takes SI in shift, or at a synchronizer as in the functional mode. Bound each by one
 # core period with clock latency ignored, as in the functional mode, and cut its hold check, which
 # means nothing between the two trees' edges.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Paths from ports keep their shift budgets, since the tester drives them on the shift clocks.
+set core_registers [all_registers -clock clk]
+set fabric_registers [all_registers -clock hclk]
+set_max_delay 1111 -ignore_clock_latency -from $core_registers -to $fabric_registers
+set_max_delay 1111 -ignore_clock_latency -from $fabric_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $fabric_registers
+set_false_path -hold -from $fabric_registers -to $core_registers
 
 # Test controls
 # Hold test_mode and scan_en high for shift. test_mode opens the clock gates, bypasses the reset
 # synchronizers and releases the channel 1 clamps, and scan_en selects the chains.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# pwr_ch1_good comes from the board regulator with no clock, in shift as in operation, and enters
+# through a two-flop synchronizer. Bound it by one core period and cut hold, as in the functional mode.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports pwr_ch1_good]
+set_false_path -hold -from [get_ports pwr_ch1_good]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -55,7 +63,7 @@ set_output_delay {*}$fabric -max 2000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # Every other port on clk
-set core_ports {m2s_* s2m_* ch0_* ch1_* rst_n pwr_ch1_* test_mode scan_en}
+set core_ports {m2s_* s2m_* ch0_* ch1_* rst_n pwr_ch1_req test_mode scan_en}
 lappend core_ports scan_in\[0\] scan_in\[1\] scan_in\[2\] scan_in\[3\] scan_in\[4\] scan_in\[5\] scan_in\[6\]
 lappend core_ports scan_out\[0\] scan_out\[1\] scan_out\[2\] scan_out\[3\] scan_out\[4\] scan_out\[5\] scan_out\[6\]
 set core_inputs [get_ports $core_ports -filter "direction == input"]

@@ -54,8 +54,9 @@ software programs the ranges. Program ``HDM_BASE_i``, ``HDM_LIMIT_i`` and ``HDM_
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views``, from the database after the
-ECO stage:
+``make views`` writes the views of the routed block into ``build/views``, from the newest database:
+the one after the ECO stage, or the finished one before it while the ECO stage fails (see the README's
+status):
 
 =======================  ==============================================================
 File                     Content

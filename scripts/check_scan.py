@@ -115,11 +115,18 @@ def main():
         design = netlist_reader.Netlist(design_path)
         log(f"{len(design.instances)} cells")
 
-        # Each scan output has one driver, the chain file's output cell
+        # Each scan output has one driver, the chain file's output cell, or a port buffer in front of it
         drivers, _ = design.connectivity(library)
         for chain, data in chains.items():
             found = drivers.get(data["out"], [])
             names = [instance for instance, _ in found]
+            for _ in range(4):
+                if names == [data["through"]] or len(names) != 1 or names[0] not in design.instances:
+                    break
+                master, pins = design.instances[names[0]]
+                if not master.startswith("BUF") or "A" not in pins:
+                    break
+                names = [instance for instance, _ in drivers.get(pins["A"], [])]
             if names != [data["through"]]:
                 raise checks_common.CheckError(
                     f"{data['out']} is driven by {names or 'nothing'}, expected only {data['through']}")
