@@ -175,23 +175,26 @@ Check              Bad input                                                   E
 Last run
 --------
 
-``make -k checks`` ran on the final database of run ``finish_strip`` (``6_final.odb``, routed, 117,263
-logic cells), with the RTL of commit 74b5b06 and the flow of commit f1b6a50.
+``make -k checks`` ran inside ``make signoff`` on the final database of the clean run
+(``finish_clean``, ``6_final.odb``, routed, before the ECO, 115,489 logic cells), with the RTL of
+commit 74b5b06 and the flow of commit 95f24dd. ``scan-sim`` stopped there on the new port buffer
+after the channel 1 scan clamps and passed once it followed the buffer (commit 4384c7a, same
+database).
 
 ===================  ==================================================================  =========
 Check                Figures                                                             Result
 ===================  ==================================================================  =========
 ``xreset``           4,346 samples over 400 cycles, 0 unknown; ``ch1_reset`` fell at     pass
                      58 ns (RTL)
-``scan-sim``         8 chains of 2,555 to 2,556, 2,109 and 78 flops through 117,273      pass
-                     cells; every compared bit right (Verilator build 190 s)
-``clamp-check``      29,440 cells in the switched domain; 609 nets leave it through      pass
+``scan-sim``         8 chains of 2,555 to 2,556, 2,109 and 78 flops through 115,499      pass
+                     cells; every compared bit right (Verilator build 161 s)
+``clamp-check``      28,734 cells in the switched domain; 609 nets leave it through      pass
                      609 clamps, each enabled from the isolation register through one
                      OR2 with ``test_mode`` and buffers
-``xprop``            30,416 nets forced unknown at 427 ns; all 180 requests answered,    pass
+``xprop``            29,349 nets forced unknown at 427 ns; all 180 requests answered,    pass
                      94 on channel 0 after the loss; 54 unknown events in both runs,
                      0 caused by the forcing
-``vt-report``        15.2% SLVT of 117,263 logic cells, utilization 54.6%                pass
+``vt-report``        15.4% SLVT of 115,489 logic cells, utilization 54.3%                pass
 ``checks-selftest``  not run in this pass; it last passed on the synthesized database    not run
 ===================  ==================================================================  =========
 

@@ -7,13 +7,15 @@ clock and channel 1 on a supply that the board can switch off.
 
 ![Layout](doc/images/layout.png)
 
-The placed design of run `place_strip_11`: link logic west, channel 0 macros south-west, the shaded
+The placed design of run `place_clean`: link logic west, channel 0 macros south-west, the shaded
 PD_CH1 region with channel 1 and its macros, the keep-out beside its regfile, and the always-on strip
-at the east edge (picture from `flow/layout_image.tcl`, scaled down).
+at the east edge (picture from `flow/layout_image.tcl`, scaled down; the routed one is
+doc/images/layout_final.png).
 
-The block is **not signed off**. The full design runs to GDS and through the whole `signoff` run,
-which ends SIGNOFF FAIL: 21 checks pass (DRC, LVS, gate-level simulation, equivalence, crossings
-among them) and eight fail, each listed with its figure in signoff/pending (see [Status](#status)).
+The block is **not signed off**. `make signoff` from a clean clone takes it to a routed GDS with no
+routing violation, and the whole `signoff` run on that database ends with 21 checks passing and every
+miss on the pending list (signoff/pending), except that the ECO stage, which repairs timing on the
+routed design, runs out of the machine's memory in its routing (see [Status](#status)).
 
 ## Targets and results
 
@@ -22,21 +24,21 @@ figures rest on the typical-only SRAM timing and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | routed, sign-off: WNS -188.6 ps, 1,047 endpoints (no repair since the tree); after placement and repair: WNS -18.7 ps | `signoff_first`, `place_strip_repaired` |
-| Hold, SS and FF with OCV | 8 ps uncertainty | routed, sign-off: -119.8 ps at FF in `func`, -254.3 ps in `shift` | `signoff_first` |
-| Fabric clock | 2.5 ns | worst setup slack 1,143 ps after placement repair | `place_strip_repaired` |
-| Clock tree | sign-off's port-register rule (55.6 ps) | `clk` skew 307 ps at SS; port registers up to 143 ps from the mean | `cts_strip`, `signoff_first` |
+| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | routed, sign-off, before the ECO: WNS -134.9 ps, 364 endpoints; the ECO's repair reached +4.0 ps before extraction but could not be routed; after placement: +1.1 ps | `signoff_clean`, `eco_clean_third`, `place_clean` |
+| Hold, SS and FF with OCV | 8 ps uncertainty | routed, sign-off: -34.9 ps at FF in `func`, -18.3 ps at TT in `shift`; removal in `shift` -54.6 ps | `signoff_clean` |
+| Fabric clock | 2.5 ns | worst setup slack 1,110 ps at SS in `func` | `signoff_clean` |
+| Clock tree | sign-off's port-register rule (55.6 ps) | `clk` skew 212.8 ps at SS after the tree; port registers up to 91.6 ps from the mean | `cts_clean`, `signoff_clean` |
 | Throughput | at most 2.0 cycles per line | 1.371 cycles per line | bench `test=workload` |
 | Throughput with repeated lines | reported | 2.166 cycles per line | bench `test=workload` |
 | Request to DRAM command | at most 7 cycles | 6 cycles | bench `test=latency` |
-| SLVT share | at most 32% | 15.2% of cells in the final database | `make vt-report`, `finish_strip` |
-| Utilization | 52% | 51.9% placed, 54.6% final | `place_strip_11`, `finish_strip` |
-| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 4.90%, `VDD_CH1` 2.84%, `VSS` 3.03% at 107.4 mW | `signoff_first` and `signoff --only ir` |
-| Routing | clean on M2 to M7 | 4 M4 spacing markers; DRC deck clean; LVS passes with the two rails apart | `route_strip`, `signoff_first` |
-| Cells | about 50,000 planned | 103,904 after synthesis, 117,263 routed | `synth_pick_split`, `finish_strip` |
+| SLVT share | at most 32% | 15.4% of cells in the final database | `make vt-report`, `finish_clean` |
+| Utilization | 52% | 52.0% placed, 54.3% final | `place_clean`, `finish_clean` |
+| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 3.10%, `VDD_CH1` 2.91%, `VSS` 3.04% at 106.0 mW | `signoff_clean` |
+| Routing | clean on M2 to M7 | 0 violations; DRC deck clean; LVS passes with the two rails apart | `route_clean`, `signoff_clean` |
+| Cells | about 50,000 planned | 103,894 after synthesis, 115,489 routed | `signoff_clean`, `finish_clean` |
 | Bench coverage | 90% | 100% of lines, 99.8% of branches | bench |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | bench |
-| CI time | about 20 minutes | 20.6 minutes on a clean clone | `.ci/run` |
+| CI time | about 20 minutes | 25 minutes on a clean clone | `.ci/run` |
 
 ## Using it
 
@@ -60,49 +62,48 @@ model, the design review, the integration notes and the checks.
 
 ## Status
 
-The figures come from the runs of commits 74b5b06 (RTL) to 3295435 (flow and sign-off
-configuration); runs/ says which stage ran at which commit. The stages after global placement of the
-11 um strip floorplan were started by hand with the same settings as the make targets, so that the
-first placement's stamps were not disturbed.
+The figures come from `make signoff` in a clean clone (runs/signoff_clean.rst): the RTL of commit
+74b5b06, the flow of commits 5f9ae3d to 95f24dd through the final report, and the configuration of
+commit 4384c7a. The ECO stage stopped three times for memory, so the views, the sign-off run and the
+checks were started by hand on the finished database with the same targets that `make signoff` runs
+after a failed ECO; `make signoff` itself now carries on that way and fails at the end.
 
 Closed:
 
 - Specification (doc/), with the plan review, the Murphi protocol models (`make model`, both pass)
   and their findings applied.
-- RTL of every unit at full size, `TRACKER_ENTRIES` = 48. The channel pick was split by the fill
-  signal to shorten the fill path across the die; `make pick-equiv` proves it equal to the earlier
-  form. **RTL freeze** is declared at commit 74b5b06: from now on an RTL change needs a reason from a
-  report, a review or a failing test.
+- RTL of every unit at full size, `TRACKER_ENTRIES` = 48. **RTL freeze** is declared at commit
+  74b5b06: from now on an RTL change needs a reason from a report, a review or a failing test.
 - Testbench: 12 runs pass, with coverage (100% of lines, 99.8% of branches) and mutants (26 of 30,
-  19 of 20) in CI. Every DRAM command is held to the documented pick order. The bench also passes on
-  the synthesized and the final netlist (sign-off's gatesim).
-- Constraints for `func`, `ch1off` and `shift`; sign-off's sdc, constrained, exceptions, crossings
-  and corners checks pass on the routed design.
-- Flow to GDS: floorplan (core 262.8 x 202.0 um at 52%, PD_CH1 region with an 11 um always-on
-  strip east of it), both grids to M9 with 35 bumps, 8 scan chains, detailed placement in the region,
-  placed timing repair (WNS -18.7 ps at SS with ideal clocks), clock tree with the macro clocks hung
-  on the register tree, routing on M2 to M7 with 4 markers left, fill, GDS. The DRC deck, LVS, grid,
-  macros and placement checks pass.
-- The project's own checks pass on the final database: reset state, scan shift through all 8
-  chains, clamps (609 nets), X-propagation after a rail loss, SLVT share and utilization.
-- Drop maps of both rails from the flow's own analysis are in doc/images (`ir_vdd.png`,
-  `ir_vdd_ch1.png`).
-- CI passes on a clean clone in 20.6 minutes.
+  19 of 20) in CI. The bench also passes on the synthesized and the final netlist (sign-off's
+  gatesim).
+- Flow to GDS from a clean clone: floorplan (core 262.8 x 202.0 um at 52%, die 264.9 x 204.1 um,
+  PD_CH1 region with an 11 um always-on strip east of it), both grids to M9 with 35 bumps, 8 scan
+  chains with a buffer at every scan port, detailed placement in the region, the clock tree with
+  the channel 1 tree in its domain (doc/specification.rst, Clock tree), routing on M2 to M7 with no
+  violation, fill, GDS. The DRC deck, LVS, grid, macros, placement, routing, power, crossings,
+  equivalence and structure checks pass.
+- Views (`make views`): GDS, LEF, Liberty at SS and FF in sessions of their own, netlist, SPEF, SDC by
+  mode, UPF and both drop maps (doc/images `ir_vdd.png`, `ir_vdd_ch1.png`).
+- The project's own checks pass on the final database: reset state, scan shift through all 8 chains,
+  clamps (609 nets), X-propagation after a rail loss, SLVT share and utilization.
+- Shift-mode constraints: the AHB crossings (-254 ps of hold before) and `pwr_ch1_good` are bounded
+  and cut as in the functional mode.
 
-Open, in signoff/pending with their figures (runs/signoff_first.rst):
+Open, in signoff/pending with their figures:
 
-- Timing: setup -188.6 ps and hold -119.8 ps on the routed design, because no repair has run since
-  the clock tree. The ECO stage (`make eco`) stopped in its timing repair on its first run
-  (RSZ-0074, runs/eco_first.rst).
-- Clock tree: 307 ps of skew on `clk`, the channel 1 tree's tail late; port registers up to 143 ps
-  from the mean arrival; clock and data slews over the limits in channel 1.
+- ECO: its repair works (setup +4.0 ps, hold +10.0 ps before extraction), but its detailed routing
+  needs more than the machine's 47 GB, in one session or two (runs/eco_clean.rst). Until it routes,
+  the routed design has had no timing or slew repair since the tree: setup -134.9 ps, hold
+  -34.9 ps, 1,683 slew pins, and the removal miss in `shift` that its delay chains address.
+- Clock tree: port registers of the channel 1 port in the east strip up to 91.6 ps from the mean
+  arrival, clock slew 117 ps on 10 pins there; the register tree reaches the strip only across the
+  region.
 - Static drop over 2.4% on all three nets: the always-on east strip has no `VDD` bump, and the
   channel 1 regfile beside the keep-out is far from its bumps.
-- 4 routing markers where the two macros of a column abut.
-- Sign-off's rtl check finds register next states that differ from the RTL, while gatesim and
-  equiv pass; the cause is not known yet.
-- `make views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, UPF, IR maps) was run step by
-  step by hand on this database, each Liberty view in a session of its own (2,040 pins a view); the
-  target itself waits for the ECO stage and has not run.
-- The design has 103,904 cells after synthesis, about twice the planned 50,000.
+- Sign-off's rtl check pairs registers by name and finds no partner for some of channel 0's
+  (named after parent-level aliases on its RTL side), while gatesim and equiv pass; whether its 56
+  remaining differences are more than that is not settled.
+- runs/signoff.csv is not recorded yet, since the figures move once the ECO routes.
+- The design has 103,894 cells after synthesis, about twice the planned 50,000.
 - `signoff` is the project's sign-off command and a required tool. Nothing is signed off.
