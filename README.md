@@ -25,7 +25,7 @@ figures rest on the typical-only SRAM timing and are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | routed, sign-off, before the ECO: WNS -134.9 ps, 364 endpoints; the ECO's repair reached +4.0 ps before extraction but could not be routed; after placement: +1.1 ps | `signoff_clean`, `eco_clean_third`, `place_clean` |
-| Hold, SS and FF with OCV | 8 ps uncertainty | routed, sign-off: -34.9 ps at FF in `func`, -18.3 ps at TT in `shift`; removal in `shift` -54.6 ps | `signoff_clean` |
+| Hold, SS and FF with OCV | 8 ps uncertainty | routed, sign-off, before the ECO: -34.9 ps at FF in `func` and `shift`; removal in `shift` -54.6 ps at SS | `signoff_clean`, `signoff_clean_shift` |
 | Fabric clock | 2.5 ns | worst setup slack 1,110 ps at SS in `func` | `signoff_clean` |
 | Clock tree | sign-off's port-register rule (55.6 ps) | `clk` skew 212.8 ps at SS after the tree; port registers up to 91.6 ps from the mean | `cts_clean`, `signoff_clean` |
 | Throughput | at most 2.0 cycles per line | 1.371 cycles per line | bench `test=workload` |
