@@ -29,4 +29,4 @@ eco_clean_first,2026-12-20,963a852,ECO (killed),4.0,0,10.0,,,,,repair reached +4
 eco_clean_second,2026-12-20,489b483,ECO (killed),4.0,0,10.0,,,,,the same repair; detailed route killed by the kernel at 49 GB with both corners parasitics loaded and nothing beside it; the ECO is now split into a repair session and a routing session
 eco_clean_third,2026-12-20,7d1a13b,ECO routing session (killed),4.0,0,10.0,,,,,routing alone on six threads: 41.7 GB at 20% of the first pass then killed; its global route saw only the 2964 unwired nets (1.03% usage) (runs/eco_clean.rst)
 signoff_clean,2026-12-20,2913cc9,full sign-off on the database before the ECO (FAIL on two stale pending rows),-134.9,-12080,-34.9,0,0,15651,115489,21 checks pass including routing drc lvs gatesim equiv crossings power 106.0 mW; IR VDD 3.10% VDD_CH1 2.91% VSS 3.04%; port skew 91.6 ps (runs/signoff_clean.rst)
-signoff_clean_shift,2026-12-20,4384c7a,sign-off --only slack constrained exceptions sdc on the same database,-134.9,-12080,-34.9,,,,,shift constraints with register-only crossing bounds and pwr_ch1_good asynchronous: the shift setup miss (-1484 ps) and the pwr_ch1_good hold miss are gone
+signoff_clean_shift,2026-12-20,4384c7a,sign-off --only slack on the same database (constrained exceptions sdc cut by a 30-minute time-out),-134.9,-12080,-34.9,,,,,shift constraints with register-only crossing bounds and pwr_ch1_good asynchronous: the shift setup miss (-1484 ps) and the pwr_ch1_good hold miss are gone

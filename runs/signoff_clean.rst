@@ -90,7 +90,9 @@ The shift run also showed a setup miss of 1,484 ps from ``rst_n`` to ``u_ahb/u_c
 crossing bound covered paths from ports too. The shift constraints now bound only register paths
 between the clocks and treat ``pwr_ch1_good`` as asynchronous, as the functional ones do (commit
 4384c7a). ``signoff --early`` passes with them on the placed database, and the slack check run again
-on the routed one with ``--only`` (run ``signoff_clean_shift``) no longer shows either miss; hold in
+on the routed one with ``--only`` (run ``signoff_clean_shift``) no longer shows either miss (the
+constrained, exceptions and sdc checks of that run were cut by its own 30-minute time-out before they
+ended, and stand on the early run); hold in
 ``shift`` is then -34.9 ps at FF on the same paths as ``func``, and removal -54.6 ps at SS.
 
 Project checks
