@@ -87,6 +87,8 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, setup and hold
+# Setup is repaired with a margin, since the repaired placement is routed again from scratch and the
+# critical paths' wires change.
 # The resizer estimates the nets that it changes from placement. With the global-route source it
 # looked for global routes of changed nets in a database loaded after detailed routing, found only
 # part of one net's route, and stopped (RSZ-0074). Unchanged nets keep their extracted parasitics.
@@ -95,7 +97,7 @@ est::set_parasitics_src placement
 set_dont_use [mtp::setting DONT_USE_CELLS]
 mtp::delay_reset_pins
 repair_design -verbose
-repair_timing -setup_margin 0 -hold_margin [mtp::setting HOLD_SLACK_MARGIN] -repair_tns 100 -verbose
+repair_timing -setup_margin [mtp::setting MTP_ECO_SETUP_MARGIN] -hold_margin [mtp::setting HOLD_SLACK_MARGIN] -repair_tns 100 -verbose
 set_placement_padding -global -left [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT] \
   -right [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT]
 
@@ -117,7 +119,7 @@ foreach inst $locked {
 }
 mtp::connect_supplies
 
-# Remove the wires of every net whose cells changed, then route them again
+# Count the nets whose cells changed; the routing sessions route every net again (eco_route.tcl)
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -132,13 +134,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 1002 "Routing [dict size $touched] nets again."
+utl::info FLW 1002 "The repair changed the cells of [dict size $touched] nets."
 
 # Write the repaired database for the routing session
 # The routing runs in a session of its own: with both corners' parasitics still loaded, detailed

@@ -18,3 +18,8 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # bounded by one core period, which the stages do not approach.
 export MTP_RESET_SYNC_CELLS = u_rst_core/u_stage1 u_rst_core/u_stage2 u_rst_fabric/u_stage1 u_rst_fabric/u_stage2
 export MTP_RESET_DELAY_STAGES = 6
+
+# ECO: setup margin of the repair, for the new route of the repaired placement
+# The route stage's global-route estimate and the extracted slack of its routed database differed by
+# 10.2 ps at SS (-124.7 and -134.9 ps, runs cts_clean and signoff_clean); the margin is twice that.
+export MTP_ECO_SETUP_MARGIN = 20

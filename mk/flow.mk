@@ -30,7 +30,7 @@ flow_place_inputs = $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.
 flow_late_common = flow/config.mk flow/setup.tcl flow/domains.tcl $(FLOW_SDC)
 flow_cts_inputs = $(flow_results)/3_place.odb $(flow_late_common) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clocks.tcl
 flow_route_inputs = $(flow_results)/4_cts.odb $(flow_late_common) flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
-flow_eco_inputs = $(flow_late_common) flow/eco.tcl flow/eco_route.tcl flow/reports.tcl flow/finish.mk flow/finish_pre.tcl flow/finish_post.tcl
+flow_eco_inputs = $(flow_late_common) flow/eco.tcl flow/eco_route.tcl flow/eco_detail.tcl flow/reports.tcl flow/finish.mk flow/finish_pre.tcl flow/finish_post.tcl
 flow_finish_inputs = $(flow_results)/5_route.odb $(flow_late_common) flow/finish.mk flow/finish_pre.tcl flow/finish_post.tcl flow/reports.tcl flow/layout_image.tcl flow/ir_maps.tcl
 
 # Renew a stage's input digest only when its content changes, so that make dates follow content
@@ -122,6 +122,7 @@ $(flow_stamps)/eco.digest: $(flow_stamps)/finish.done flow-always
 $(flow_stamps)/eco.done: $(flow_stamps)/eco.digest $(flow_stamps)/finish.done
 	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
 	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=7_eco_route
+	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco_detail.tcl) RUN_LOG_NAME_STEM=7_eco_detail
 	$(FLOW_ORFS_LATE) do-6_report
 	$(FLOW_ORFS_LATE) do-gds
 	touch $@
