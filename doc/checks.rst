@@ -175,28 +175,29 @@ Check              Bad input                                                   E
 Last run
 --------
 
-``make -k checks`` ran inside ``make signoff`` on the final database of the clean run
-(``finish_clean``, ``6_final.odb``, routed, before the ECO, 115,489 logic cells), with the RTL of
-commit 74b5b06 and the flow of commit 95f24dd. ``scan-sim`` stopped there on the new port buffer
-after the channel 1 scan clamps and passed once it followed the buffer (commit 4384c7a, same
-database).
+``make -k checks`` ran inside ``make signoff`` on the final database after the ECO (run
+``eco_reroute``, ``6_final.odb``, routed, 116,983 logic cells), with the RTL of commit 74b5b06 and
+the flow of commit a9d745f.
 
 ===================  ==================================================================  =========
 Check                Figures                                                             Result
 ===================  ==================================================================  =========
 ``xreset``           4,346 samples over 400 cycles, 0 unknown; ``ch1_reset`` fell at     pass
                      58 ns (RTL)
-``scan-sim``         8 chains of 2,555 to 2,556, 2,109 and 78 flops through 115,499      pass
-                     cells; every compared bit right (Verilator build 161 s)
-``clamp-check``      28,734 cells in the switched domain; 609 nets leave it through      pass
+``scan-sim``         8 chains of 2,555 to 2,556, 2,109 and 78 flops through 116,993      pass
+                     cells; every compared bit right (Verilator build 215 s)
+``clamp-check``      29,223 cells in the switched domain; 609 nets leave it through      pass
                      609 clamps, each enabled from the isolation register through one
                      OR2 with ``test_mode`` and buffers
-``xprop``            29,349 nets forced unknown at 427 ns; all 180 requests answered,    pass
+``xprop``            29,743 nets forced unknown at 427 ns; all 180 requests answered,    pass
                      94 on channel 0 after the loss; 54 unknown events in both runs,
                      0 caused by the forcing
-``vt-report``        15.4% SLVT of 115,489 logic cells, utilization 54.3%                pass
+``vt-report``        15.3% SLVT of 116,983 logic cells, utilization 54.5%                pass
 ``checks-selftest``  not run in this pass; it last passed on the synthesized database    not run
 ===================  ==================================================================  =========
+
+The database before the ECO (run ``finish_clean``, 115,489 cells) passed the same checks with 15.4%
+SLVT, 54.3% utilization, 28,734 cells in the switched domain, 29,349 nets forced unknown.
 
 The placed database of run ``place_repaired`` gave the same results earlier (17.2% SLVT, 52.1%
 utilization, 27,016 cells in the switched domain).

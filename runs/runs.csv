@@ -30,3 +30,7 @@ eco_clean_second,2026-12-20,489b483,ECO (killed),4.0,0,10.0,,,,,the same repair;
 eco_clean_third,2026-12-20,7d1a13b,ECO routing session (killed),4.0,0,10.0,,,,,routing alone on six threads: 41.7 GB at 20% of the first pass then killed; its global route saw only the 2964 unwired nets (1.03% usage) (runs/eco_clean.rst)
 signoff_clean,2026-12-20,2913cc9,full sign-off on the database before the ECO (FAIL on two stale pending rows),-134.9,-12080,-34.9,0,0,15651,115489,21 checks pass including routing drc lvs gatesim equiv crossings power 106.0 mW; IR VDD 3.10% VDD_CH1 2.91% VSS 3.04%; port skew 91.6 ps (runs/signoff_clean.rst)
 signoff_clean_shift,2026-12-20,4384c7a,sign-off --only slack on the same database (constrained exceptions sdc cut by a 30-minute time-out),-134.9,-12080,-34.9,,,,,shift constraints with register-only crossing bounds and pwr_ch1_good asynchronous: the shift setup miss (-1484 ps) and the pwr_ch1_good hold miss are gone
+eco_jemalloc,2026-12-21,f86238d,ECO routing session (stopped),,,,,,,,the eco_clean_third routing session on the jemalloc allocator: 21.7 GB at 10% and 33.2 GB at about 15% of the first pass; the growth is held memory; the ECO now routes the repaired placement from scratch (runs/eco_reroute.rst)
+grt_repair_trial,2026-12-21,a9d745f,global route with repair (trial; no detailed route),-10.4,,4.6,0,,,,repair after the global route on the clean run's tree: -124.7 to -10.4 ps setup and -38.7 to +4.6 ps hold on global-route parasitics with 201 slew 8 setup and 1468 hold buffers; 0 overflow; 22 minutes (runs/grt_repair_trial.rst)
+eco_reroute,2026-12-21,a9d745f,ECO routed to GDS,-246.8,-6164,-45.2,0,0,15780,116983,repair to +20.1 ps setup and +10.0 ps hold on the old wires then a route from scratch: 0 overflow and 0 DRT violations in 1 h 23 min at 42.9 GB; the new wires undid the repair (runs/eco_reroute.rst)
+signoff_eco_reroute,2026-12-21,a9d745f,full sign-off after the ECO (FAIL on one stale pending row),-246.8,-6164,-45.2,0,0,15780,116983,22 checks pass including routing drc lvs gatesim equiv crossings power 106.2 mW; open: setup; hold; slew 380 pins; port skew 124.8 ps; clock slew 119.4 ps; IR VDD 3.15% VDD_CH1 2.91% VSS 3.04%; rtl 5169 registers; record; the shift removal miss is closed

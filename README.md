@@ -12,10 +12,11 @@ PD_CH1 region with channel 1 and its macros, the keep-out beside its regfile, an
 at the east edge (picture from `flow/layout_image.tcl`, scaled down; the routed one is
 doc/images/layout_final.png).
 
-The block is **not signed off**. `make signoff` from a clean clone takes it to a routed GDS with no
-routing violation, and the whole `signoff` run on that database ends with 21 checks passing and every
-miss on the pending list (signoff/pending), except that the ECO stage, which repairs timing on the
-routed design, runs out of the machine's memory in its routing (see [Status](#status)).
+The block is **not signed off**. `make signoff` from a clean clone takes it through the ECO to a
+routed GDS with no routing violation, and the whole `signoff` run on that database passes 22 checks;
+timing, slew, clock skew, static drop and the rtl check are open, each on the pending list
+(signoff/pending). The ECO fixed slew and the shift-mode removal, but its route from scratch undid
+its setup and hold repair (see [Status](#status)).
 
 ## Targets and results
 
@@ -24,18 +25,18 @@ figures rest on the typical-only SRAM timing and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | routed, sign-off, before the ECO: WNS -134.9 ps, 364 endpoints; the ECO's repair reached +4.0 ps before extraction but could not be routed; after placement: +1.1 ps | `signoff_clean`, `eco_clean_third`, `place_clean` |
-| Hold, SS and FF with OCV | 8 ps uncertainty | routed, sign-off, before the ECO: -34.9 ps at FF in `func` and `shift`; removal in `shift` -54.6 ps at SS | `signoff_clean`, `signoff_clean_shift` |
+| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | sign-off after the ECO: WNS -246.8 ps, 158 endpoints (TT +84.6 ps, FF +202.1 ps); before the ECO -134.9 ps, 364 endpoints; repair after the global route (trial, global-route parasitics): -10.4 ps | `eco_reroute`, `signoff_clean`, `grt_repair_trial` |
+| Hold, SS and FF with OCV | 8 ps uncertainty | sign-off after the ECO: -45.2 ps at FF, -16.0 ps at SS in `func` and `shift`; the `shift` removal miss (-54.6 ps) is closed | `eco_reroute` |
 | Fabric clock | 2.5 ns | worst setup slack 1,110 ps at SS in `func` | `signoff_clean` |
-| Clock tree | sign-off's port-register rule (55.6 ps) | `clk` skew 212.8 ps at SS after the tree; port registers up to 91.6 ps from the mean | `cts_clean`, `signoff_clean` |
+| Clock tree | sign-off's port-register rule (55.6 ps) | `clk` skew 212.8 ps at SS after the tree; port registers up to 124.8 ps from the mean after the ECO's new route (91.6 ps before) | `cts_clean`, `eco_reroute` |
 | Throughput | at most 2.0 cycles per line | 1.371 cycles per line | bench `test=workload` |
 | Throughput with repeated lines | reported | 2.166 cycles per line | bench `test=workload` |
 | Request to DRAM command | at most 7 cycles | 6 cycles | bench `test=latency` |
-| SLVT share | at most 32% | 15.4% of cells in the final database | `make vt-report`, `finish_clean` |
-| Utilization | 52% | 52.0% placed, 54.3% final | `place_clean`, `finish_clean` |
-| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 3.10%, `VDD_CH1` 2.91%, `VSS` 3.04% at 106.0 mW | `signoff_clean` |
-| Routing | clean on M2 to M7 | 0 violations; DRC deck clean; LVS passes with the two rails apart | `route_clean`, `signoff_clean` |
-| Cells | about 50,000 planned | 103,894 after synthesis, 115,489 routed | `signoff_clean`, `finish_clean` |
+| SLVT share | at most 32% | 15.3% of cells in the final database | `make vt-report`, `eco_reroute` |
+| Utilization | 52% | 52.0% placed, 54.5% final | `place_clean`, `eco_reroute` |
+| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 3.15%, `VDD_CH1` 2.91%, `VSS` 3.04% at 106.2 mW | `eco_reroute` |
+| Routing | clean on M2 to M7 | 0 violations after the ECO's route (1 h 23 min, 42.9 GB); DRC deck clean; LVS passes with the two rails apart | `eco_reroute` |
+| Cells | about 50,000 planned | 103,894 after synthesis, 116,983 after the ECO | `eco_reroute` |
 | Bench coverage | 90% | 100% of lines, 99.8% of branches | bench |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | bench |
 | CI time | about 20 minutes | 25 minutes on a clean clone | `.ci/run` |
@@ -62,11 +63,14 @@ model, the design review, the integration notes and the checks.
 
 ## Status
 
-The figures come from `make signoff` in a clean clone (runs/signoff_clean.rst): the RTL of commit
-74b5b06, the flow of commits 5f9ae3d to 95f24dd through the final report, and the configuration of
-commit 4384c7a. The ECO stage stopped three times for memory, so the views, the sign-off run and the
-checks were started by hand on the finished database with the same targets that `make signoff` runs
-after a failed ECO; `make signoff` itself now carries on that way and fails at the end.
+The figures come from `make signoff` in a clean clone (runs/signoff_clean.rst, runs/eco_reroute.rst).
+Its first pass built every stage from an empty build folder with the RTL of commit 74b5b06. Its ECO
+could not route then (runs/eco_clean.rst). The same clone was brought to commit a9d745f and
+`make signoff` was run again: the stages through routing were up to date, the finishing stage ran
+again (one of its inputs had changed), then the ECO, the views, the full `signoff` run and the
+project's checks, in one go. That `signoff` run ended SIGNOFF FAIL on one pending row that no longer
+matched a miss (the `shift` removal, now closed; the row is removed), with everything else passing
+or on the pending list.
 
 Closed:
 
@@ -77,33 +81,39 @@ Closed:
 - Testbench: 12 runs pass, with coverage (100% of lines, 99.8% of branches) and mutants (26 of 30,
   19 of 20) in CI. The bench also passes on the synthesized and the final netlist (sign-off's
   gatesim).
-- Flow to GDS from a clean clone: floorplan (core 262.8 x 202.0 um at 52%, die 264.9 x 204.1 um,
-  PD_CH1 region with an 11 um always-on strip east of it), both grids to M9 with 35 bumps, 8 scan
-  chains with a buffer at every scan port, detailed placement in the region, the clock tree with
-  the channel 1 tree in its domain (doc/specification.rst, Clock tree), routing on M2 to M7 with no
-  violation, fill, GDS. The DRC deck, LVS, grid, macros, placement, routing, power, crossings,
-  equivalence and structure checks pass.
+- Flow to GDS from a clean clone, with the ECO: floorplan (core 262.8 x 202.0 um at 52%, die
+  264.9 x 204.1 um, PD_CH1 region with an 11 um always-on strip east of it), both grids to M9 with
+  35 bumps, 8 scan chains with a buffer at every scan port, detailed placement in the region, the
+  clock tree with the channel 1 tree in its domain (doc/specification.rst, Clock tree), routing on
+  M2 to M7 with no violation, the ECO (repair on the extracted routed design, then a new route from
+  scratch, which fits the machine's memory), fill, GDS. The DRC deck, LVS, grid, macros, placement,
+  routing, power, crossings, equivalence and structure checks pass.
 - Views (`make views`): GDS, LEF, Liberty at SS and FF in sessions of their own, netlist, SPEF, SDC by
   mode, UPF and both drop maps (doc/images `ir_vdd.png`, `ir_vdd_ch1.png`).
-- The project's own checks pass on the final database: reset state, scan shift through all 8 chains,
-  clamps (609 nets), X-propagation after a rail loss, SLVT share and utilization.
-- Shift-mode constraints: the AHB crossings (-254 ps of hold before) and `pwr_ch1_good` are bounded
-  and cut as in the functional mode.
+- The project's own checks pass on the final database after the ECO: reset state, scan shift through
+  all 8 chains, clamps (609 nets), X-propagation after a rail loss, SLVT share (15.3%) and
+  utilization (54.5%), doc/checks.rst.
+- Shift mode: the AHB crossings and `pwr_ch1_good` are bounded and cut as in the functional mode,
+  and the reset synchronizers' removal checks are met with six delay buffers in front of them.
 
 Open, in signoff/pending with their figures:
 
-- ECO: its repair works (setup +4.0 ps, hold +10.0 ps before extraction), but its detailed routing
-  needs more than the machine's 47 GB, in one session or two (runs/eco_clean.rst). Until it routes,
-  the routed design has had no timing or slew repair since the tree: setup -134.9 ps, hold
-  -34.9 ps, 1,683 slew pins, and the removal miss in `shift` that its delay chains address.
-- Clock tree: port registers of the channel 1 port in the east strip up to 91.6 ps from the mean
-  arrival, clock slew 117 ps on 10 pins there; the register tree reaches the strip only across the
+- Timing after the ECO: setup -246.8 ps at SS, hold -45.2 ps at FF, 380 slew pins. The ECO's repair
+  reached +20.1 ps setup and +10.0 ps hold on the wires it was timed with, but its route from scratch
+  gave one unchanged critical net 2.5 times its wire and moved the channel 1 tree
+  (runs/eco_reroute.rst). The detailed router cannot keep the existing wires within the machine's
+  memory (runs/eco_clean.rst). The repair moves into the route stage next, after the global route:
+  a trial took setup from -124.7 to -10.4 ps and hold from -38.7 to +4.6 ps on global-route
+  parasitics in 22 minutes (runs/grt_repair_trial.rst).
+- Clock tree: port registers of the channel 1 port in the east strip up to 124.8 ps from the mean
+  arrival, clock slew 119 ps on 9 pins there; the register tree reaches the strip only across the
   region.
 - Static drop over 2.4% on all three nets: the always-on east strip has no `VDD` bump, and the
   channel 1 regfile beside the keep-out is far from its bumps.
-- Sign-off's rtl check pairs registers by name and finds no partner for some of channel 0's
-  (named after parent-level aliases on its RTL side), while gatesim and equiv pass; whether its 56
-  remaining differences are more than that is not settled.
-- runs/signoff.csv is not recorded yet, since the figures move once the ECO routes.
+- Sign-off's rtl check (5,169 registers, 42 macro inputs): it reads the RTL's unpacked register
+  arrays as memories packed into other words than synthesis made, so their bits pair wrongly.
+  Declared packed, the arrays read with no memory, and bench, coverage and mutants pass; that RTL
+  change lands with the next full run, since the layout must follow the RTL.
+- runs/signoff.csv is not recorded yet, since the figures move with the two changes above.
 - The design has 103,894 cells after synthesis, about twice the planned 50,000.
 - `signoff` is the project's sign-off command and a required tool. Nothing is signed off.
