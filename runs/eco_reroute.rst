@@ -105,3 +105,8 @@ The one failure is the pending row of the ``shift`` removal miss, which the ECO'
 front of the reset synchronizers closed; the row is removed and the other rows carry this run's
 figures. Power on the peak workload: 106.2 mW (19.9 mW of it in the clock tree, 48.1 mW in the
 macros).
+
+With the removal row gone and the other rows renewed, ``signoff run --only slack`` on the same
+database (run ``signoff_eco_reroute_slack``, four cores, 1,246 s) gave::
+
+   OPEN  slack        55 of 66 items passed, 1246 s
