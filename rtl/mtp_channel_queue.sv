@@ -56,12 +56,12 @@ module mtp_channel_queue #(
 
   // Entries
   logic [DEPTH-1:0] entry_valid;
-  logic [TID_W-1:0] entry_tid [DEPTH];
+  logic [DEPTH-1:0][TID_W-1:0] entry_tid;
   logic [DEPTH-1:0] entry_write;
-  logic [4:0]       entry_bank [DEPTH];
-  logic [17:0]      entry_row [DEPTH];
-  logic [4:0]       entry_column [DEPTH];
-  logic [5:0]       entry_wslot [DEPTH];
+  logic [DEPTH-1:0][4:0]       entry_bank;
+  logic [DEPTH-1:0][17:0]      entry_row;
+  logic [DEPTH-1:0][4:0]       entry_column;
+  logic [DEPTH-1:0][5:0]       entry_wslot;
   logic [DEPTH-1:0] entry_hit;
   logic [DEPTH-1:0] entry_ready;
 
@@ -72,7 +72,7 @@ module mtp_channel_queue #(
 
   // Open-row table
   logic [BANKS-1:0] open_valid;
-  logic [17:0]      open_row [BANKS];
+  logic [BANKS-1:0][17:0]      open_row;
 
   logic               free_found;
   logic [INDEX_W-1:0] free_index;

@@ -35,14 +35,14 @@ module mtp_read_buffer #(
   logic [63:0]      beat1_received;
   logic [63:0]      beat0_poison;
   logic [63:0]      beat1_poison;
-  logic [TID_W-1:0] slot_tid [64];
+  logic [63:0][TID_W-1:0] slot_tid;
 
   logic       fill_ok;
   logic       fill_beat0;
   logic       fill_beat1;
   logic       line_done;
 
-  logic [5:0] line_fifo [64];
+  logic [63:0][5:0] line_fifo;
   logic [6:0] fifo_write_pointer;
   logic [6:0] fifo_read_pointer;
   logic       fifo_empty;

@@ -73,7 +73,7 @@ module mtp_tracker #(
   // Entry contents. The bank is the entry number's low bits, so only CLA[27:2] is kept.
   logic [ENTRIES-1:0] entry_channel;
   logic [ENTRIES-1:0] entry_write;
-  logic [25:0]        entry_line [ENTRIES];
+  logic [ENTRIES-1:0][25:0]        entry_line;
 
   logic [1:0]         lk_bank;
   logic [26:0]        lk_key;
@@ -87,7 +87,7 @@ module mtp_tracker #(
   logic               allocate;
 
   logic [BANKS-1:0]   free_found;
-  logic [INDEX_W-1:0] free_index [BANKS];
+  logic [BANKS-1:0][INDEX_W-1:0] free_index;
   logic [ENTRIES-1:0] entry_selected;
   logic [ENTRIES-1:0] entry_allocated;
   logic               alloc_chan;
@@ -113,7 +113,7 @@ module mtp_tracker #(
 
   logic [1:0]         credit_taken;
   logic [1:0]         credit_back;
-  logic [4:0]         credit_count [2];
+  logic [1:0][4:0]         credit_count;
   logic [1:0]         credit_avail;
 
   logic               ndr_release_ok;
