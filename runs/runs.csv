@@ -34,3 +34,4 @@ eco_jemalloc,2026-12-21,f86238d,ECO routing session (stopped),,,,,,,,the eco_cle
 grt_repair_trial,2026-12-21,a9d745f,global route with repair (trial; no detailed route),-10.4,,4.6,0,,,,repair after the global route on the clean run's tree: -124.7 to -10.4 ps setup and -38.7 to +4.6 ps hold on global-route parasitics with 201 slew 8 setup and 1468 hold buffers; 0 overflow; 22 minutes (runs/grt_repair_trial.rst)
 eco_reroute,2026-12-21,a9d745f,ECO routed to GDS,-246.8,-6164,-45.2,0,0,15780,116983,repair to +20.1 ps setup and +10.0 ps hold on the old wires then a route from scratch: 0 overflow and 0 DRT violations in 1 h 23 min at 42.9 GB; the new wires undid the repair (runs/eco_reroute.rst)
 signoff_eco_reroute,2026-12-21,a9d745f,full sign-off after the ECO (FAIL on one stale pending row),-246.8,-6164,-45.2,0,0,15780,116983,22 checks pass including routing drc lvs gatesim equiv crossings power 106.2 mW; open: setup; hold; slew 380 pins; port skew 124.8 ps; clock slew 119.4 ps; IR VDD 3.15% VDD_CH1 2.91% VSS 3.04%; rtl 5169 registers; record; the shift removal miss is closed
+synth_packed_arrays,2026-12-21,f9ada1e,synthesis,,,,,,,108046,register arrays declared packed for the rtl check's pairing; bench coverage mutants pass; 25962 um2 with macros against 25684 before (runs/synth_packed_arrays.rst)
