@@ -78,6 +78,8 @@ Closed:
   and their findings applied.
 - RTL of every unit at full size, `TRACKER_ENTRIES` = 48. **RTL freeze** is declared at commit
   74b5b06: from now on an RTL change needs a reason from a report, a review or a failing test.
+  One change since, for the rtl check's report: the register arrays are declared packed (commit
+  bd9ebcf, runs/synth_packed_arrays.rst). The layout figures here are of the RTL of 74b5b06.
 - Testbench: 12 runs pass, with coverage (100% of lines, 99.8% of branches) and mutants (26 of 30,
   19 of 20) in CI. The bench also passes on the synthesized and the final netlist (sign-off's
   gatesim).
@@ -112,8 +114,9 @@ Open, in signoff/pending with their figures:
   channel 1 regfile beside the keep-out is far from its bumps.
 - Sign-off's rtl check (5,169 registers, 42 macro inputs): it reads the RTL's unpacked register
   arrays as memories packed into other words than synthesis made, so their bits pair wrongly.
-  Declared packed, the arrays read with no memory, and bench, coverage and mutants pass; that RTL
-  change lands with the next full run, since the layout must follow the RTL.
+  Declared packed (commit bd9ebcf), the arrays read with no memory, synthesis names their flops as
+  the check does, and bench, coverage and mutants pass; the rtl check itself needs the full run of
+  that RTL, which has not been made.
 - runs/signoff.csv is not recorded yet, since the figures move with the two changes above.
 - The design has 103,894 cells after synthesis, about twice the planned 50,000.
 - `signoff` is the project's sign-off command and a required tool. Nothing is signed off.
