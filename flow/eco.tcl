@@ -119,7 +119,8 @@ foreach inst $locked {
 }
 mtp::connect_supplies
 
-# Count the nets whose cells changed; the routing sessions route every net again (eco_route.tcl)
+# Remove the wires of the nets whose cells changed; the global route then gives them new guides
+# (eco_route.tcl)
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -134,7 +135,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 1002 "The repair changed the cells of [dict size $touched] nets."
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 1002 "The repair changed the cells of [dict size $touched] nets; their wires are removed."
 
 # Write the repaired database for the routing session
 # The routing runs in a session of its own: with both corners' parasitics still loaded, detailed

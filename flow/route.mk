@@ -8,10 +8,13 @@ export POST_GLOBAL_ROUTE_TCL = $(MTP_FLOW)/grt_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# No repair inside global route: the resizer legalizes its long-wire buffers itself, with no hook for
-# the domain step, and an always-on buffer it drops deep inside the region cannot be legalized
-# (DPL-0036). Timing is repaired after the tree and by the ECO on the routed database instead.
+# No stock repair inside global route: the resizer legalizes its long-wire buffers itself, with no
+# hook for the domain step, and an always-on buffer it drops deep inside the region cannot be
+# legalized (DPL-0036). flow/grt_post.tcl repairs instead, with the domain-aware legalization.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Setup margin of that repair, for the step from global routes to extracted wires (10.2 ps at SS in
+# runs cts_clean and signoff_clean)
+export MTP_GRT_SETUP_MARGIN = 15
 
 # Clock nets stay on the layers whose resistance the tree was built with (M5 model)
 export MTP_CLOCK_ROUTING_LAYERS = M4-M7
