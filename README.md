@@ -104,9 +104,10 @@ Open, in signoff/pending with their figures:
   reached +20.1 ps setup and +10.0 ps hold on the wires it was timed with, but its route from scratch
   gave one unchanged critical net 2.5 times its wire and moved the channel 1 tree
   (runs/eco_reroute.rst). The detailed router cannot keep the existing wires within the machine's
-  memory (runs/eco_clean.rst). The repair moves into the route stage next, after the global route:
-  a trial took setup from -124.7 to -10.4 ps and hold from -38.7 to +4.6 ps on global-route
-  parasitics in 22 minutes (runs/grt_repair_trial.rst).
+  memory (runs/eco_clean.rst). Since commit 142fc24 the route stage repairs after its global route
+  (setup -124.7 to -10.4 ps, hold -38.7 to +4.6 ps on global-route parasitics), and the ECO keeps
+  the route stage's guides for every net that it does not change (runs/route_repair_eco_guides.rst).
+  Both have run only up to the end of their global routes.
 - Clock tree: port registers of the channel 1 port in the east strip up to 124.8 ps from the mean
   arrival, clock slew 119 ps on 9 pins there; the register tree reaches the strip only across the
   region.
