@@ -40,3 +40,8 @@ detailed router starts from guides alone, as in the route stage. On ``6_final_ro
 The repair's figures were those of run ``eco_reroute`` (+20.1 ps setup, +10.0 ps hold before
 routing). The global route saw the other nets' wires as blockages (4.52 M of 6.42 M resources
 left) and had no overflow.
+
+The detailed route of that ECO database (``flow/eco_detail.tcl``, eight threads) was started after
+it. Its first pass ended with 43,184 violations at 38.8 GB after 30.7 minutes, as the route stage's
+had (43,955, 38.3 GB, 27.5 minutes); it was stopped in its second pass, unfinished, so that the
+session could end. Its timing is not known.
