@@ -43,5 +43,5 @@ left) and had no overflow.
 
 The detailed route of that ECO database (``flow/eco_detail.tcl``, eight threads) was started after
 it. Its first pass ended with 43,184 violations at 38.8 GB after 30.7 minutes, as the route stage's
-had (43,955, 38.3 GB, 27.5 minutes); it was stopped in its second pass, unfinished, so that the
-session could end. Its timing is not known.
+had (43,955, 38.3 GB, 27.5 minutes). It was stopped in its second pass, unfinished, to make room for
+a CI run of the new head before the session ended. Its timing is not known.

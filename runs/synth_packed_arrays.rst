@@ -32,5 +32,14 @@ flow synthesis (``make synth``)              flops named ``\entry_row[0]$_DFFE_P
                                              and 25,684 um2 before (+4.0% cells, +1.1% area)
 ===========================================  =================================================
 
-Not run on it: placement and everything after, and the rtl check itself, which needs a routed
-database of this RTL.
+CI on a fresh clone of the head with this RTL (``.ci/run`` with an empty HOME, 24 minutes) passed:
+bench, coverage and mutants, global placement, the floorplan check and ``signoff --early``
+(placement, sdc, constrained and exceptions). Its floorplan, from the new cell area::
+
+   [INFO FLW-0910] Cells 14609.7 um2, scan growth 0.0 um2, macros 12917.0 um2, taps about 363.3 um2
+   [INFO FLW-0911] Core 264.060 x 203.040 um (53615 um2) for 52% utilization; die 266.220 x 205.200 um
+
+against a core of 262.764 x 201.960 um and a die of 264.924 x 204.120 um before.
+
+Not run on it: detailed placement and everything after, and the rtl check itself, which needs a
+routed database of this RTL.
