@@ -21,6 +21,6 @@ early:
 	@test -f $(EARLY_DATABASE) || { echo "early: $(EARLY_DATABASE) is missing; run make place first"; exit 1; }
 	$(SIGNOFF_RUN) --early $(EARLY_DATABASE) -j 4
 
-# Run every check
-signoff-full: $(flow_stamps)/finish.done
+# Run every check, with the feed points made again from this build's floorplan
+signoff-full: $(flow_stamps)/finish.done power-sources
 	$(SIGNOFF_RUN) -j 8
