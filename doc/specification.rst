@@ -157,10 +157,12 @@ only across the region, is open work.
 Supply
 ------
 
-Bumps sit on a 40 um grid in a checkerboard of power and ``VSS``: 10 ``VDD``, 8 ``VDD_CH1`` (those
-over the region) and 17 ``VSS``. Each domain has its own grid: M1 and M2 rails, M5 and M7 straps, M6
-straps, and an M8 and M9 mesh. ``VSS`` is joined across the region edge in metal on M8. Signals route
-on M2 to M7.
+Bumps sit on a 40 um grid in a checkerboard of power and ``VSS``: 13 ``VDD``, 5 ``VDD_CH1`` (those
+over the region) and 17 ``VSS``. The array is pushed east until its last column stands over the
+always-on strip, so that the strip has its own ``VDD`` and ``VSS`` bumps. Each domain has its own grid:
+M1 and M2 rails, M5 and M7 straps, M6 straps, and an M8 and M9 mesh. ``VDD`` and ``VSS`` cross the
+region on the M8 tracks that its grid leaves free, which also joins the two grounds. Each byte-enable
+regfile gets M5 straps every 1.08 um over its M4 supply pins. Signals route on M2 to M7.
 
 Budgets
 -------

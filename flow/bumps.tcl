@@ -99,6 +99,94 @@ foreach net_name [list $mtp::always_on_net $mtp::ground_net] {
   }
 }
 
+# Add M5 straps over the byte-enable regfiles every 1.08 um
+# A regfile is only 8.4 um wide, so one core strap of each net crossed its M4 supply pins, and the pins
+# alone dropped 9 mV. pdngen leaves a macro grid with stripes empty in the region, so the straps are
+# drawn here, with the via masters that pdngen used for the core strap over the same pins. The signal
+# pin edge stays clear for pin access.
+set m5 [$tech findLayer M5]
+set regfile_pitch [mtp::to_dbu 1.08]
+set clearance_m5 [mtp::to_dbu 0.2]
+set pin_clearance [mtp::to_dbu 1.0]
+foreach macro [mtp::macros] {
+  if {![string match fakeregfile* [[$macro getMaster] getName]]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set pin_x 0
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set pin_x [[$iterm getBBox] xMin]
+      break
+    }
+  }
+  set supplies [list $mtp::ground_net [expr {[mtp::is_switched_name [$macro getName]] ? $mtp::switched_net : $mtp::always_on_net}]]
+  set others {}
+  foreach net_name [list $mtp::always_on_net $mtp::switched_net $mtp::ground_net] {
+    foreach strap [mtp::strap_boxes [$block findNet $net_name] M5] {
+      lappend others [concat $net_name $strap]
+    }
+  }
+  set phase 0
+  foreach net_name $supplies {
+    set net [$block findNet $net_name]
+    set pin_vias {}
+    set strap_vias {}
+    set wire ""
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} {
+          continue
+        }
+        set centre_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set centre_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$centre_x < [$box xMin] || $centre_x > [$box xMax] || $centre_y < [$box yMin] || $centre_y > [$box yMax]} {
+          continue
+        }
+        set via [$shape getBlockVia]
+        if {[[$via getBottomLayer] getName] eq "M4"} {
+          dict set pin_vias $centre_y $via
+          set wire $swire
+        } elseif {[[$via getBottomLayer] getName] eq "M5"} {
+          dict set strap_vias $centre_y $via
+        }
+      }
+    }
+    if {$wire eq "" || [dict size $strap_vias] == 0} {
+      utl::error FLW 978 "No $net_name vias over [$macro getName] to copy."
+    }
+    set straps 0
+    for {set x [expr {[$box xMin] + [mtp::to_dbu 0.3] + $phase}]} {$x < [$box xMax] - [mtp::to_dbu 0.3]} {incr x $regfile_pitch} {
+      set x0 [expr {$x - 60}]
+      set x1 [expr {$x + 60}]
+      if {abs($x - $pin_x) < $pin_clearance} {
+        continue
+      }
+      set blocked 0
+      foreach other $others {
+        lassign $other other_net ox0 oy0 ox1 oy1
+        if {$ox0 < $x1 + $clearance_m5 && $ox1 > $x0 - $clearance_m5 && $oy0 < [$box yMax] && $oy1 > [$box yMin]} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      odb::dbSBox_create $wire $m5 $x0 [$box yMin] $x1 [$box yMax] STRIPE
+      dict for {y via} $pin_vias {
+        odb::dbSBox_create $wire $via $x $y STRIPE
+      }
+      dict for {y via} $strap_vias {
+        odb::dbSBox_create $wire $via $x $y STRIPE
+      }
+      lappend others [list $net_name $x0 [$box yMin] $x1 [$box yMax]]
+      incr straps
+    }
+    utl::info FLW 979 "[$macro getName]: $straps M5 straps of $net_name, each with [dict size $pin_vias] pin vias and [dict size $strap_vias] vias to M6."
+    set phase [expr {$regfile_pitch / 2}]
+  }
+}
+
 # Place bumps on a checkerboard of supply and ground, VDD_CH1 over the region
 set die [$block getDieArea]
 set pitch [mtp::setting MTP_BUMP_PITCH]
@@ -109,7 +197,16 @@ set die_width [mtp::to_um [$die dx]]
 set die_height [mtp::to_um [$die dy]]
 set columns [expr {int(floor(($die_width - $pad) / $pitch)) + 1}]
 set rows [expr {int(floor(($die_height - $pad) / $pitch)) + 1}]
-set first_x [expr {($die_width - ($columns - 1) * $pitch) / 2}]
+# Push the array east until its last column stands over the always-on strip, pad inside the die
+# Centred, that column sat just over the region's edge, so it carried VDD_CH1 and the strip drew VDD
+# only across the region on M8 (22 mV at its east edge).
+set strip_x0 [expr {[mtp::to_um [lindex [mtp::region_box] 2]] + [mtp::setting MTP_WELL_GAP]}]
+set strip_x1 [mtp::to_um [[$block getCoreArea] xMax]]
+set last_x [expr {min(($strip_x0 + $strip_x1) / 2, $die_width - $pad / 2)}]
+set first_x [expr {$last_x - ($columns - 1) * $pitch}]
+if {$last_x <= $strip_x0 || $first_x < $pad / 2} {
+  utl::error FLW 977 [format "No bump column fits over the always-on strip (%.2f to %.2f um)." $strip_x0 $strip_x1]
+}
 set first_y [expr {($die_height - ($rows - 1) * $pitch) / 2}]
 set listing [open [file join [mtp::setting RESULTS_DIR] bumps.txt] w]
 puts $listing "# net layer x_um y_um: bump centres"

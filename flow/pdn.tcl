@@ -16,14 +16,18 @@ set_voltage_domain -name $mtp::region_name -region $mtp::region_name \
 # it, and join the two grounds. The cut pitches on M6 to M7 and M8 to M9 keep the via arrays inside
 # the kit's via spacing rules.
 # The always-on strip east of the region is narrower than the M5 and M7 pitches, so the core grid's
-# vertical straps are offset to put one pair of each inside it.
+# vertical straps are offset to put one pair of each inside it. The M7 pair stands 1.5 um in from the
+# strip's west edge, since pdngen dropped a ground strap at its edge and with it the strip's VSS on M8
+# and M9. The M9 pair lies under the strip's own bumps.
 set core_x0 [mtp::to_um [[[mtp::block] getCoreArea] xMin]]
 set strip_x0 [expr {[mtp::to_um [lindex [mtp::region_box] 2]] + [mtp::setting MTP_WELL_GAP]}]
 set strap_pitch [mtp::setting MTP_STRAP_PITCH]
 set m5_offset(CORE) [expr {fmod($strip_x0 + 0.6 - $core_x0, $strap_pitch)}]
-set m7_offset(CORE) [expr {fmod($strip_x0 + 0.5 - $core_x0, 2 * $strap_pitch)}]
+set m7_offset(CORE) [expr {fmod($strip_x0 + 1.5 - $core_x0, 2 * $strap_pitch)}]
+set m9_offset(CORE) [expr {fmod($strip_x0 + 0.6 - $core_x0, 8.0)}]
 set m5_offset($mtp::region_name) 0.3
 set m7_offset($mtp::region_name) 1.0
+set m9_offset($mtp::region_name) 2.0
 
 foreach domain [list CORE $mtp::region_name] {
   set grid ${domain}_grid
@@ -35,7 +39,7 @@ foreach domain [list CORE $mtp::region_name] {
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.96 -pitch [expr {2 * $strap_pitch}] -offset $m7_offset($domain)
   add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 2.4 -pitch $mesh_pitch -offset 2.0
-  add_pdn_stripe -grid $grid -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+  add_pdn_stripe -grid $grid -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset $m9_offset($domain)
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
