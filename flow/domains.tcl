@@ -315,6 +315,8 @@ proc mtp::step_off_blocked {inst box margin} {
 # Run the domain assignment ahead of every detailed placement in this session
 # The stock stages legalize right after the tree builder and the resizer, with no hook between, so the
 # command itself is wrapped: new buffers join PD_CH1 or leave the region before each legalization.
+# A cell that lands in the sliver between a channel 1 macro and the region's east edge, where only the
+# row-end taps fit, has its nearest free site 36 um away, past the stock limit of 500 sites.
 proc mtp::wrap_detailed_placement {} {
   if {[info commands ::mtp_stock_detailed_placement] ne ""} {
     return
@@ -322,6 +324,9 @@ proc mtp::wrap_detailed_placement {} {
   rename ::detailed_placement ::mtp_stock_detailed_placement
   proc ::detailed_placement {args} {
     mtp::assign_domains
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement [mtp::setting MTP_PLACE_MAX_DISPLACEMENT]
+    }
     ::mtp_stock_detailed_placement {*}$args
   }
   utl::info FLW 969 "Detailed placement assigns power domains first in this session."

@@ -16,3 +16,6 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(MTP_FLOW)/place_repair_post.tcl
 
 # The stock stages erase the floorplan's settings, so the macro halo is passed on under a name of its own
 export MTP_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
+# Legalization may move a cell 60 um across and 40 um up or down (flow/domains.tcl says why)
+export MTP_PLACE_MAX_DISPLACEMENT = 60 40

@@ -3,4 +3,4 @@
 source $::env(MTP_FLOW)/setup.tcl
 source $::env(MTP_FLOW)/domains.tcl
 
-mtp::assign_domains
+mtp::wrap_detailed_placement
