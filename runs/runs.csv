@@ -35,3 +35,5 @@ grt_repair_trial,2026-12-21,a9d745f,global route with repair (trial; no detailed
 eco_reroute,2026-12-21,a9d745f,ECO routed to GDS,-246.8,-6164,-45.2,0,0,15780,116983,repair to +20.1 ps setup and +10.0 ps hold on the old wires then a route from scratch: 0 overflow and 0 DRT violations in 1 h 23 min at 42.9 GB; the new wires undid the repair (runs/eco_reroute.rst)
 signoff_eco_reroute,2026-12-21,a9d745f,full sign-off after the ECO (FAIL on one stale pending row),-246.8,-6164,-45.2,0,0,15780,116983,22 checks pass including routing drc lvs gatesim equiv crossings power 106.2 mW; open: setup; hold; slew 380 pins; port skew 124.8 ps; clock slew 119.4 ps; IR VDD 3.15% VDD_CH1 2.91% VSS 3.04%; rtl 5169 registers; record; the shift removal miss is closed
 synth_packed_arrays,2026-12-21,f9ada1e,synthesis,,,,,,,108046,register arrays declared packed for the rtl check's pairing; bench coverage mutants pass; 25962 um2 with macros against 25684 before (runs/synth_packed_arrays.rst)
+ir_grid_trial,2026-12-21,a9d745f,static drop on edited copies of the final database (trial),,,,,,,,bump array moved east with a VSS strap in the strip and M5 straps over the regfiles: VDD 1.17% VSS 1.31% VDD_CH1 1.61% against 3.15 3.04 2.91 (runs/ir_grid_trial.rst)
+place_packed_dpl,2026-12-21,0286b78,placement (failed),,,,,,,,DPL-0017 after 45 minutes: two buffers in a 2 um sliver between a channel 1 macro and the region edge needed a 36.4 um move; legalization limit raised to 60 by 40 um (runs/place_packed_dpl.rst)
