@@ -25,10 +25,34 @@ Clock tree and its repair      13 min      before repair setup -41.0 ps, hold -1
                                            setup +0.1 ps, hold +7.9 ps
 Global route and its repair    27 min      before repair setup -141.2 ps, hold -47.3 ps; after it
                                            setup -66.8 ps (TNS -12.5 ns), hold +4.5 ps; no overflow
+Detailed route                 2 h 54 min  violations after each pass 45,511, 8,031, 5,794, 187, 8, 0;
+                                           0 antenna violations; 42.8 GB at peak (2 h 40 min routing)
+Finishing (fill, final report  13 min      119,521 cells, 15,944 um2 of standard cells and 12,917 um2
+and GDS)                                   of macros, utilization 53.8%, 14.6% SLVT; setup WNS
+                                           -70.27 ps at SS, +246.73 ps at FF; hold +18.85 ps at SS,
+                                           -10.57 ps at FF (flow's final report, extracted); flow's
+                                           drop 2.19% ``VDD``, 2.28% ``VDD_CH1``
 =============================  ==========  ===============================================================
 
 Every figure through global routing equals run ``full_packed``'s: the flow repeats at its fixed
-thread counts.
+thread counts. Detailed routing took 2 h 54 min here, against 1 h 36 min for the RTL of run
+``signoff_clean``; its first two passes took an hour and 47 minutes. The finished database's setup
+miss at SS, -70.3 ps, lies within 3.5 ps of the global route's estimate after repair (-66.8 ps); the
+finished database of run ``signoff_clean`` had -134.9 ps.
+
+The ECO was stopped
+-------------------
+
+``make signoff`` goes on from the finished database to the ECO (about two hours with its detailed
+route from guides), then the views, the full sign-off (about 90 minutes) and the project's checks.
+With detailed routing 78 minutes longer than planned, that sequence would not have ended inside the
+session. ``make signoff`` was therefore stopped by hand at the start of the ECO's first session, and
+its remaining steps were run by hand on the finished database, in the same clone and build folder:
+``make signoff-full`` (its feed points made again from the floorplan, then ``signoff run
+signoff/mtp.toml -j 8``), and beside it ``make views`` and then ``make -k checks``. These are the
+targets that ``make signoff`` runs when its ECO fails. The ECO of this flow (repair on extracted
+parasitics, global route of the changed nets only, detailed route from the route stage's guides) has
+not run.
 
 Clock arrival at the strip
 --------------------------
