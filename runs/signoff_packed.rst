@@ -72,3 +72,44 @@ region, whose rows take no always-on buffer, so its last level drives a long wir
 repair after the tree split with a buffer. A branch that reaches the strip with the others' number
 of stages (its own buffer chain across the region, placed at the region's edges) is the next change
 to the tree; it has not been tried.
+
+Sign-off
+--------
+
+``signoff run signoff/mtp.toml -j 8`` on the finished database, from ``make signoff-full``, started
+at 14:22. The pending list it read had the three drop rows taken out, on the figures of
+runs/ir_grid_trial.rst. Results of the checks that had ended by 15:32, from its log::
+
+   PASS  size, placement, structure, design, bench, equiv, crossings, coverage
+   PASS  lvs          7 of 7 items passed, 780 s
+   PASS  grid         9 of 9 items passed, 1187 s
+   PASS  power        4 of 4 items passed, 1388 s
+   OPEN  electrical   10 of 19 items passed, 1825 s
+         slew/func/SS: 166 pins over; worst u_ch1/u_read_buffer/_16669_/B 0.5178 ns (at most 0.32)
+         slew/func/TT: 114 pins over; slew/func/FF: 142 pins over (worst u_tracker/_22731_/A 0.442 ns)
+   FAIL  slack        58 of 66 items passed, 1833 s
+         removal/shift/SS: -0.042806 ns, rst_n to u_rst_core/u_stage2/RESETN; 4 of 4 endpoints miss
+         setup/func/SS: -0.070275 ns, u_decode/lk_cla[10] to u_decode/lk_cla[4]; 336 of 36547 miss, 9.567 ns in all
+         hold/func/FF: -0.010752 ns, u_ch1/u_command_output/out_data[182] to u_ch1_port/entry0_data_q[182]; 41 miss
+         hold/ch1off/FF: -0.001406 ns; 5 miss
+   PASS  corners      14 of 14 items passed, 1834 s
+   PASS  ir           3 of 3 items passed, 1975 s     (VDD 1.37%, VDD_CH1 2.36%, VSS 2.40%, from its logs)
+   PASS  gatesim      24 of 24 items passed, 1979 s
+   PASS  drc          3 of 3 items passed, 2827 s
+   FAIL  rtl          6 of 8 items passed, 2908 s
+         pending/registers: nothing fails under the pending row mtp:rtl:registers: remove the row
+         pending/macros: nothing fails under the pending row mtp:rtl:macros: remove the row
+   PASS  mutants      2 of 2 items passed, 2961 s
+
+Setup and hold at SS and TT are met but for the setup miss at SS; hold misses only at FF. The
+``shift`` removal miss at the reset synchronizers is back, since the ECO that put delay buffers in
+front of them did not run; it had no pending row, and that failed the slack check. With a row for it,
+``signoff run --only slack --out build/signoff_slack -j 4`` on the same database (run
+``signoff_packed_slack``, 1,088 s) gave ``OPEN slack 58 of 66 items passed``.
+
+The rtl check, first run on a layout of the packed register arrays, passes every item of its own:
+the pairing fault of the unpacked arrays is gone. Its two pending rows are removed.
+
+Both drop maxima lie at the byte-enable regfiles: ``VSS`` 16.8 mV at channel 0's (115.4, 29.3 um)
+and ``VDD_CH1`` 16.5 mV at channel 1's (178.4, 57.9 um), from the check's voltage tables. ``VSS``
+passes with 0.003 points to spare, closer than the trial's 1.31% had shown.
