@@ -78,7 +78,7 @@ Sign-off
 
 ``signoff run signoff/mtp.toml -j 8`` on the finished database, from ``make signoff-full``, started
 at 14:22. The pending list it read had the three drop rows taken out, on the figures of
-runs/ir_grid_trial.rst. Results of the checks that had ended by 15:32, from its log::
+runs/ir_grid_trial.rst. Results from its log::
 
    PASS  size, placement, structure, design, bench, equiv, crossings, coverage
    PASS  lvs          7 of 7 items passed, 780 s
@@ -100,6 +100,13 @@ runs/ir_grid_trial.rst. Results of the checks that had ended by 15:32, from its 
          pending/registers: nothing fails under the pending row mtp:rtl:registers: remove the row
          pending/macros: nothing fails under the pending row mtp:rtl:macros: remove the row
    PASS  mutants      2 of 2 items passed, 2961 s
+   PASS  exceptions   3 of 3 items passed, 4258 s
+   OPEN  clocks       15 of 24 items passed, 4259 s
+         port_skew/func/SS/clk: 0.089101 ns (at most 0.05555), u_ch1_port/entry1_data_q[250]/CLK at 0.4753,
+           mean 0.3862; 291 of 3344 port registers over (258 at TT and FF)
+         slew/func/TT: 102.81 ps (at most 60), u_ch1/u_write_buffer/wfree_slot[4]/CLK; 15 of 17077 pins over
+   PASS  constrained  26 of 26 items passed, 4260 s
+   PASS  sdc          33 of 33 items passed, 4268 s
 
 Setup and hold at SS and TT are met but for the setup miss at SS; hold misses only at FF. The
 ``shift`` removal miss at the reset synchronizers is back, since the ECO that put delay buffers in
@@ -108,8 +115,51 @@ front of them did not run; it had no pending row, and that failed the slack chec
 ``signoff_packed_slack``, 1,088 s) gave ``OPEN slack 58 of 66 items passed``.
 
 The rtl check, first run on a layout of the packed register arrays, passes every item of its own:
-the pairing fault of the unpacked arrays is gone. Its two pending rows are removed.
+the pairing fault of the unpacked arrays is gone. With its two pending rows removed, ``signoff run
+--only rtl --out build/signoff_rtl -j 2`` on the same database (run ``signoff_packed_rtl``, 280 s)
+gave ``PASS rtl 6 of 6 items passed``.
+
+The port-skew miss fell from 124.8 ps (run ``eco_reroute``) to 89.1 ps, still at the strip's port
+registers, as the tree's database showed; the clock-slew miss moved from the strip into channel 1's
+write buffer.
 
 Both drop maxima lie at the byte-enable regfiles: ``VSS`` 16.8 mV at channel 0's (115.4, 29.3 um)
 and ``VDD_CH1`` 16.5 mV at channel 1's (178.4, 57.9 um), from the check's voltage tables. ``VSS``
 passes with 0.003 points to spare, closer than the trial's 1.31% had shown.
+
+Surviving mutants
+-----------------
+
+The mutants check passed its bars (26 of 30 in the draw over all logic, 19 of 20 in the control
+draw; ``build/signoff/mtp/mutants/mutants.csv``), and five mutants survived. Each is read here
+against the RTL; none has a test yet that kills it, and none has been proved equivalent:
+
+=====  ========================================================  =========================================
+No.    Mutant                                                    Reading of the RTL
+=====  ========================================================  =========================================
+3      bit 7 of the next ``u_tracker.ch1_entries`` stuck at 0    the 8-bit count of channel 1 entries
+                                                                 never exceeds the 48 tracker entries, so
+                                                                 bit 7 is set only by an underflow of the
+                                                                 count
+6      ``u_ch0.u_read_buffer.u_second_free`` leaf 23 stuck at 1  slot 23 always looks free to the second
+                                                                 pick: it matters only with slots 0 to 22
+                                                                 busy and 23 taken, and no bench run
+                                                                 exposed it
+16     ``u_response.u_local_pick.above[2]`` stuck at 1           tracker entry 2 counts as above the last
+                                                                 grant: it changes the order of local
+                                                                 data responses, and no bench run
+                                                                 detected the new order
+18     ``u_ch1_power.clk_en_q`` stuck at 1 at the clock gate     channel 1's clock runs while it is off:
+                                                                 a power fault that no bench run
+                                                                 detected
+97     ``u_ch1.u_read_buffer.u_first_free`` node 31 stuck at 1   the subtree of slots 60 to 63 always
+                                                                 reports a free slot: it matters only with
+                                                                 slots 0 to 59 busy in channel 1, more
+                                                                 reads than the 48 tracker entries allow
+                                                                 if each busy slot holds an entry
+=====  ========================================================  =========================================
+
+Mutants 3 and 97 look unreachable by this reading, which is not a proof. The tests that would kill
+6, 16 and 18 are a read-buffer fill past 23 slots in channel 0 with slot ownership checked, a check of
+the response unit's round-robin order, and a check that channel 1's gated clock is quiet while the
+channel is off. They are not written yet.

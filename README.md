@@ -29,7 +29,7 @@ figures rest on the typical-only SRAM timing and are estimates.
 | Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | sign-off on the finished database: WNS -70.3 ps, 336 endpoints, TNS -9.57 ns; after the ECO's route from scratch of the earlier flow -246.8 ps | `signoff_packed`, `eco_reroute` |
 | Hold, SS and FF with OCV | 8 ps uncertainty | -10.8 ps at FF (41 endpoints), SS and TT met; `shift` removal at the reset synchronizers -42.8 ps at SS (the ECO's delay stages, which closed it before, did not run) | `signoff_packed` |
 | Fabric clock | 2.5 ns | worst setup slack 1,110 ps at SS in `func` | `signoff_clean` |
-| Clock tree | sign-off's port-register rule (55.6 ps) | port registers up to 124.8 ps from the mean after the ECO of run `eco_reroute`; in run `signoff_packed` the strip's port register `rd_poison` was 91.7 ps after the mean on the tree's database; the routed figure is in the clocks check | `eco_reroute`, `signoff_packed` |
+| Clock tree | sign-off's port-register rule (55.6 ps), clock slew 60 ps at TT | port registers up to 89.1 ps from the mean at SS (291 of 3344, worst in the east strip); clock slew 102.8 ps at TT on 15 pins in channel 1 | `signoff_packed` |
 | Throughput | at most 2.0 cycles per line | 1.371 cycles per line | bench `test=workload` |
 | Throughput with repeated lines | reported | 2.166 cycles per line | bench `test=workload` |
 | Request to DRAM command | at most 7 cycles | 6 cycles | bench `test=latency` |
@@ -73,7 +73,8 @@ stopped by hand at its start; `make signoff-full`, `make views` and `make -k che
 In that `signoff` run the slack check failed only on the `shift` removal miss, which had no pending
 row since the ECO had closed it before; with the row added, `signoff run --only slack` on the same
 database (run `signoff_packed_slack`) stands OPEN. The rtl check passed every item but its two
-pending rows, which no longer match a miss and are removed.
+pending rows, which no longer match a miss; with them removed, `signoff run --only rtl` (run
+`signoff_packed_rtl`) passes.
 
 Closed:
 
@@ -110,9 +111,13 @@ Open, in signoff/pending with their figures:
   and inserts the removal's delay stages (closed in run `eco_reroute`), but it did not run here.
 - Slew: 166 pins over the Liberty limit at SS (worst 517.8 ps), in the channel 1 read buffer and
   the tracker.
-- Clock tree: the strip's port registers are clocked late. On the tree's database the branch to the
-  strip has a long-wire buffer more than the others (runs/signoff_packed.rst); a branch of its own
-  across the region is the next change.
+- Clock tree: port registers up to 89.1 ps from the mean arrival (291 of 3344), the worst in the
+  east strip, and clock slew 102.8 ps on 15 pins in channel 1. On the tree's database the branch to
+  the strip has a long-wire buffer more than the others (runs/signoff_packed.rst); a branch of its
+  own across the region is the next change.
+- Five mutants survive the mutants check, which passes its bars; none has a killing test yet, and
+  two look unreachable by a reading of the RTL that is not a proof (runs/signoff_packed.rst,
+  Surviving mutants).
 - runs/signoff.csv is not recorded yet, since the figures move with the ECO.
 - The design has 106,150 cells after placement, about twice the planned 50,000.
 - `signoff` is the project's sign-off command and a required tool. Nothing is signed off.
