@@ -38,6 +38,6 @@ synth_packed_arrays,2026-12-21,f9ada1e,synthesis,,,,,,,108046,register arrays de
 ir_grid_trial,2026-12-21,a9d745f,static drop on edited copies of the final database (trial),,,,,,,,bump array moved east with a VSS strap in the strip and M5 straps over the regfiles: VDD 1.17% VSS 1.31% VDD_CH1 1.61% against 3.15 3.04 2.91 (runs/ir_grid_trial.rst)
 place_packed_dpl,2026-12-21,0286b78,placement (failed),,,,,,,,DPL-0017 after 45 minutes: two buffers in a 2 um sliver between a channel 1 macro and the region edge needed a 36.4 um move; legalization limit raised to 60 by 40 um (runs/place_packed_dpl.rst)
 full_packed,2026-12-21,ff410a9,detailed route (stopped by machine shutdown),-66.8,-12487,4.5,0,,,106150,global-route figures after the repair on global routes (trial had -10.4); CTS setup +0.1 hold +7.9; 936 channel 1 tree buffers in PD_CH1; build folder lost with the machine (runs/full_packed.rst)
-signoff_packed,2026-12-21,2e81e56,finished database and full sign-off (ECO stopped for time),-70.3,-9567,-10.8,0,0,15944,119521,make signoff from an empty build folder to the finished database; detailed route 2 h 54 min 0 violations 42.8 GB; IR VDD 1.37% VDD_CH1 2.36% VSS 2.40% pass; rtl passes but its two stale pending rows; shift removal -42.8 ps without the ECO; slew 166 pins at SS (runs/signoff_packed.rst)
+signoff_packed,2026-12-21,2e81e56,finished database and full sign-off (ECO stopped for time),-70.3,-9567,-10.8,0,0,15944,119521,make signoff from an empty build folder to the finished database; detailed route 2 h 54 min 0 violations 42.8 GB; IR VDD 1.37% VDD_CH1 2.36% VSS 2.40% pass; rtl passes but its two stale pending rows; shift removal -42.8 ps without the ECO; slew 166 pins at SS; port skew 89.1 ps; clock slew 102.8 ps; SIGNOFF FAIL with 23 passed (rtl on two stale rows; slack on the removal miss with no row) (runs/signoff_packed.rst)
 signoff_packed_slack,2026-12-21,2e81e56,slack check again with the removal row (--only slack),-70.3,-9567,-10.8,,,,,OPEN: 58 of 66 items pass and every miss is pending (1088 s on four jobs)
 signoff_packed_rtl,2026-12-21,2e81e56,rtl check again without its two stale rows (--only rtl),,,,,,,,PASS: 6 of 6 items (280 s); the packed register arrays pair every register

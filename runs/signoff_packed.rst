@@ -107,8 +107,17 @@ runs/ir_grid_trial.rst. Results from its log::
          slew/func/TT: 102.81 ps (at most 60), u_ch1/u_write_buffer/wfree_slot[4]/CLK; 15 of 17077 pins over
    PASS  constrained  26 of 26 items passed, 4260 s
    PASS  sdc          33 of 33 items passed, 4268 s
+   PASS  routing      6 of 6 items passed, 4862 s
+   PASS  goals        2 of 2 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mtp (not signed off): 23 passed; failed: rtl, slack; open: clocks, electrical, record;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Setup and hold at SS and TT are met but for the setup miss at SS; hold misses only at FF. The
+The run took 81 minutes (14:22 to 15:44). Its figures line gives 106.25 mW on the peak workload,
+1.084 m of wire, a die of 54,628 um2 and 15,944 um2 of cells.
+
+Of the two failures, rtl's comes from the pending list alone (two rows that match no miss), and
+slack's from a miss with no row. Hold misses only at FF, and setup only at SS. The
 ``shift`` removal miss at the reset synchronizers is back, since the ECO that put delay buffers in
 front of them did not run; it had no pending row, and that failed the slack check. With a row for it,
 ``signoff run --only slack --out build/signoff_slack -j 4`` on the same database (run
@@ -150,8 +159,8 @@ No.    Mutant                                                    Reading of the 
                                                                  data responses, and no bench run
                                                                  detected the new order
 18     ``u_ch1_power.clk_en_q`` stuck at 1 at the clock gate     channel 1's clock runs while it is off:
-                                                                 a power fault that no bench run
-                                                                 detected
+                                                                 a power fault; the domain is isolated
+                                                                 then, so the ports may not show it
 97     ``u_ch1.u_read_buffer.u_first_free`` node 31 stuck at 1   the subtree of slots 60 to 63 always
                                                                  reports a free slot: it matters only with
                                                                  slots 0 to 59 busy in channel 1, more
@@ -160,6 +169,7 @@ No.    Mutant                                                    Reading of the 
 =====  ========================================================  =========================================
 
 Mutants 3 and 97 look unreachable by this reading, which is not a proof. The tests that would kill
-6, 16 and 18 are a read-buffer fill past 23 slots in channel 0 with slot ownership checked, a check of
-the response unit's round-robin order, and a check that channel 1's gated clock is quiet while the
-channel is off. They are not written yet.
+6 and 16 are a read-buffer fill past 23 slots in channel 0 with slot ownership checked, and a check
+of the response unit's round-robin order. Mutant 18 needs a check of channel 1's gated clock while
+the channel is off, which the bench, held to the ports so that it also runs on the netlists, cannot
+make. None of these is written yet.

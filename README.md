@@ -70,8 +70,9 @@ Every stage ran from synthesis to the finished, filled and streamed database (4 
 2 h 54 min of it in detailed routing). The ECO would have taken about two hours more and was
 stopped by hand at its start; `make signoff-full`, `make views` and `make -k checks`, the steps that
 `make signoff` runs after a failed ECO, were then run by hand on the finished database.
-In that `signoff` run the slack check failed only on the `shift` removal miss, which had no pending
-row since the ECO had closed it before; with the row added, `signoff run --only slack` on the same
+That `signoff` run (81 minutes) ended SIGNOFF FAIL: 23 checks passed; slack failed only on the
+`shift` removal miss, which had no pending row since the ECO had closed it before, and rtl only on
+its two stale rows; clocks, electrical and record were open. With the removal row added, `signoff run --only slack` on the same
 database (run `signoff_packed_slack`) stands OPEN. The rtl check passed every item but its two
 pending rows, which no longer match a miss; with them removed, `signoff run --only rtl` (run
 `signoff_packed_rtl`) passes.
