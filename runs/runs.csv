@@ -41,3 +41,4 @@ full_packed,2026-12-21,ff410a9,detailed route (stopped by machine shutdown),-66.
 signoff_packed,2026-12-21,2e81e56,finished database and full sign-off (ECO stopped for time),-70.3,-9567,-10.8,0,0,15944,119521,make signoff from an empty build folder to the finished database; detailed route 2 h 54 min 0 violations 42.8 GB; IR VDD 1.37% VDD_CH1 2.36% VSS 2.40% pass; rtl passes but its two stale pending rows; shift removal -42.8 ps without the ECO; slew 166 pins at SS; port skew 89.1 ps; clock slew 102.8 ps; SIGNOFF FAIL with 23 passed (rtl on two stale rows; slack on the removal miss with no row) (runs/signoff_packed.rst)
 signoff_packed_slack,2026-12-21,2e81e56,slack check again with the removal row (--only slack),-70.3,-9567,-10.8,,,,,OPEN: 58 of 66 items pass and every miss is pending (1088 s on four jobs)
 signoff_packed_rtl,2026-12-21,2e81e56,rtl check again without its two stale rows (--only rtl),,,,,,,,PASS: 6 of 6 items (280 s); the packed register arrays pair every register
+eco_trial_packed,2026-12-21,2e81e56,ECO repair and global route on the finished database (trial; detailed route not run),20.5,,10.0,0,,,,repair to the 20 ps setup and 10 ps hold margins on extracted wires with 948 changed nets and the reset synchronizer delay stages; global route of the changed nets with no overflow and every net guided; 24 minutes (runs/signoff_packed.rst)

@@ -136,6 +136,31 @@ Both drop maxima lie at the byte-enable regfiles: ``VSS`` 16.8 mV at channel 0's
 and ``VDD_CH1`` 16.5 mV at channel 1's (178.4, 57.9 um), from the check's voltage tables. ``VSS``
 passes with 0.003 points to spare, closer than the trial's 1.31% had shown.
 
+The ECO's first two sessions (run ``eco_trial_packed``)
+-------------------------------------------------------
+
+After the sign-off, the ECO's repair (``flow/eco.tcl``) and global route (``flow/eco_route.tcl``)
+ran by hand on the finished database, in the same build folder, eight threads each, from their
+logs::
+
+   7_eco        [INFO FLW-1001] Before the ECO: setup WNS -70.27 ps at SS, hold WNS -10.75 ps at FF
+                [INFO FLW-1007] Delayed net1028 by 6 buffers into 2 reset synchronizer pins.
+                [INFO FLW-1007] Delayed net602 by 6 buffers into 2 reset synchronizer pins.
+                [INFO RSZ-0038] Inserted 30 buffers in 36 nets.                (slew)
+                    final | ... | 20.456 | ... | u_decode/fill0_slot\[0\]$_SDFFE_PN0P_/D
+                [INFO RSZ-0040] Inserted 4 buffers.
+                [INFO RSZ-0051] Resized 13 instances: 5 up, 0 up match, 0 down, 8 VT
+                [INFO RSZ-0032] Inserted 48 hold buffers.                       (hold +10.006 ps)
+                [INFO FLW-1002] The repair changed the cells of 948 nets; their wires are removed.
+   7_eco_route  Total  4500789  14399  0.32%  0 / 0 / 0                         (no overflow)
+                [INFO FLW-1008] Removed the wires of 120645 nets; 0 nets with two or more pins have no guide.
+
+The repair took 11 minutes and the global route of the changed nets 13. The repair reached its
+20 ps setup margin and its 10 ps hold margin on the extracted wires, with 948 changed nets against
+3,030 in run ``eco_reroute``, and the delay stages in front of the reset synchronizers are in. The
+detailed route from guides (``flow/eco_detail.tcl``), about as long as the route stage's, did not
+run, so these are estimates on wires that the detailed router will lay again.
+
 Surviving mutants
 -----------------
 
