@@ -109,7 +109,10 @@ Open, in signoff/pending with their figures:
   removal at the reset synchronizers (-42.8 ps), on the finished database. The repair on global
   routes reached -66.8 ps; its estimate of the changed nets comes from placement, and a second pass
   on their global routes is the next change to that step. The ECO repairs on the extracted wires
-  and inserts the removal's delay stages (closed in run `eco_reroute`), but it did not run here.
+  and inserts the removal's delay stages (closed in run `eco_reroute`). Its repair and global route
+  ran afterwards as a trial on this database (run `eco_trial_packed`): they reached the 20 ps setup
+  and 10 ps hold margins with 948 changed nets and routed them with no overflow. Its detailed route
+  from guides, then the sign-off of its result, is the next run.
 - Slew: 166 pins over the Liberty limit at SS (worst 517.8 ps), in the channel 1 read buffer and
   the tracker.
 - Clock tree: port registers up to 89.1 ps from the mean arrival (291 of 3344), the worst in the
