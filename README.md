@@ -34,8 +34,8 @@ figures rest on the typical-only SRAM timing and are estimates.
 | Throughput with repeated lines | reported | 2.166 cycles per line | bench `test=workload` |
 | Request to DRAM command | at most 7 cycles | 6 cycles | bench `test=latency` |
 | SLVT share | at most 32% | 14.6% of logic cells in the final database | `make vt-report`, `signoff_packed` |
-| Utilization | 52% | 52.0% placed, 54.3% final | `signoff_packed` |
-| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 1.37%, `VDD_CH1` 2.36%, `VSS` 2.40% (both at the byte-enable regfiles); passes | `signoff_packed` |
+| Utilization | 52% | 52% at the floorplan, 53.8% in the final report, 54.3% by `make vt-report` (taps counted) | `signoff_packed` |
+| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 1.37%, `VDD_CH1` 2.36%, `VSS` 2.40% (`VDD_CH1` and `VSS` at the byte-enable regfiles); passes | `signoff_packed` |
 | Routing | clean on M2 to M7 | 0 violations after detailed routing (2 h 40 min, 42.8 GB); DRC deck clean, LVS passes with the two rails apart | `signoff_packed` |
 | Cells | about 50,000 planned | 106,150 placed, 119,521 final | `signoff_packed` |
 | Bench coverage | 90% | 100% of lines, 99.8% of branches | bench |
