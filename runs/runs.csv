@@ -42,3 +42,4 @@ signoff_packed,2026-12-21,2e81e56,finished database and full sign-off (ECO stopp
 signoff_packed_slack,2026-12-21,2e81e56,slack check again with the removal row (--only slack),-70.3,-9567,-10.8,,,,,OPEN: 58 of 66 items pass and every miss is pending (1088 s on four jobs)
 signoff_packed_rtl,2026-12-21,2e81e56,rtl check again without its two stale rows (--only rtl),,,,,,,,PASS: 6 of 6 items (280 s); the packed register arrays pair every register
 eco_trial_packed,2026-12-21,2e81e56,ECO repair and global route on the finished database (trial; detailed route not run),20.5,,10.0,0,,,,repair to the 20 ps setup and 10 ps hold margins on extracted wires with 948 changed nets and the reset synchronizer delay stages; global route of the changed nets with no overflow and every net guided; 24 minutes (runs/signoff_packed.rst)
+signoff_packed_head,2026-12-21,2e81e56,full sign-off with the head pending list (not ended),-70.3,,-10.8,,,,,stopped with the session after 75 minutes: 18 checks passed and slack and electrical OPEN by then; rtl mutants clocks sdc constrained exceptions goals record not ended; no verdict

@@ -198,3 +198,13 @@ Mutants 3 and 97 look unreachable by this reading, which is not a proof. The tes
 of the response unit's round-robin order. Mutant 18 needs a check of channel 1's gated clock while
 the channel is off, which the bench, held to the ports so that it also runs on the netlists, cannot
 make. None of these is written yet.
+
+Sign-off again with the head's pending list (run ``signoff_packed_head``)
+-------------------------------------------------------------------------
+
+``signoff run signoff/mtp.toml --out build/signoff_head -j 6`` started at 15:53 on the same database
+with the pending list of the head, beside the ECO trial. It had not ended when the session closed at
+17:08 and gave no verdict. Checks ended by then: size, placement, design, structure, grid,
+crossings, equiv, coverage, lvs, bench, parasitics, corners, macros, gatesim, power, routing, ir and
+drc passed; electrical and slack were OPEN (every miss on a pending row). rtl, mutants, clocks, sdc,
+constrained, exceptions, goals and record had not ended.
