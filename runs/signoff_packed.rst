@@ -203,8 +203,8 @@ Sign-off again with the head's pending list (run ``signoff_packed_head``)
 -------------------------------------------------------------------------
 
 ``signoff run signoff/mtp.toml --out build/signoff_head -j 6`` started at 15:53 on the same database
-with the pending list of the head, beside the ECO trial. It had not ended when the session closed at
-17:08 and gave no verdict. Checks ended by then: size, placement, design, structure, grid,
+with the pending list of the head, beside the ECO trial. It had not ended at 17:08, when this record was
+written, and the session's end stops it without a verdict. Checks ended by 17:08: size, placement, design, structure, grid,
 crossings, equiv, coverage, lvs, bench, parasitics, corners, macros, gatesim, power, routing, ir and
 drc passed; electrical and slack were OPEN (every miss on a pending row). rtl, mutants, clocks, sdc,
 constrained, exceptions, goals and record had not ended.
