@@ -13,6 +13,10 @@ module mtp_tb;
   localparam int OUT_CUT_A = 3;
   localparam int OUT_CUT_B = 4;
 
+  // Sustained stream of reads that the block answers itself
+  localparam int LOCAL_STREAM_READS = 1200;
+  localparam int LOCAL_WAIT_LIMIT = 500;
+
   // Clocks, resets and test pins
   logic clk;
   logic rst_n;
@@ -2224,6 +2228,20 @@ module mtp_tb;
     end
   endtask
 
+  // Cycles since the oldest outstanding request was accepted
+  function automatic int oldest_wait(output int tag);
+    int longest;
+    longest = 0;
+    tag = -1;
+    foreach (active_tags[index]) begin
+      if (cycle - tag_cycle[active_tags[index]] > longest) begin
+        longest = int'(cycle - tag_cycle[active_tags[index]]);
+        tag = active_tags[index];
+      end
+    end
+    return longest;
+  endfunction
+
   task automatic read_error_count(output int count);
     logic [31:0] value;
     register_read(REG_ERR_COUNT, value);
@@ -2240,6 +2258,10 @@ module mtp_tb;
     int count_before;
     int count_after;
     int block_completed;
+    logic streaming;
+    int waiting;
+    int longest_wait;
+    int longest_tag;
     logic [31:0] value;
     $display("ch1_offline: traffic on both channels");
     make_pool(24, 4, 4);
@@ -2314,6 +2336,39 @@ module mtp_tb;
     wait_idle(3000, "traffic while off");
     register_expect(REG_ERR_STATUS, 32'h4, 32'hFF, "channel 1 requests while off");
     register_expect(REG_CH1_STATUS, 32'h0, 32'h0000_FF07, "off and idle");
+
+    // Every request must be answered while the link keeps sending. The tracker drains in about
+    // 100 cycles at one line every two, so a read still waiting after LOCAL_WAIT_LIMIT cycles,
+    // with every ready high, has been passed over for good.
+    $display("ch1_offline: a stream of channel 1 reads while it is off, each answered within %0d cycles",
+             LOCAL_WAIT_LIMIT);
+    all_ready();
+    register_write(REG_ERR_STATUS, 32'hFF);
+    streaming = 1'b1;
+    longest_wait = 0;
+    fork
+      begin
+        for (int index = 0; index < LOCAL_STREAM_READS; index++) begin
+          wait_queue_below(4);
+          send(make_read(line_address(2, 1'b1, 5'(index / 32), 100 + index / 1024, 5'(index)), MEM_RD));
+        end
+        while (!link_idle()) @(posedge clk);
+        streaming = 1'b0;
+      end
+      while (streaming) begin
+        @(posedge clk);
+        waiting = oldest_wait(longest_tag);
+        if (waiting > longest_wait) longest_wait = waiting;
+        if (waiting > LOCAL_WAIT_LIMIT) begin
+          fail($sformatf("read tag 0x%04h (ch%0d CLA 0x%07h) still unanswered %0d cycles after it was accepted, while the stream runs",
+                         longest_tag, tag_channel[longest_tag], tag_cla[longest_tag], waiting));
+          streaming = 1'b0;
+        end
+      end
+    join
+    wait_idle(2000, "stream of reads while off");
+    $display("  the longest wait was %0d cycles", longest_wait);
+    register_expect(REG_ERR_STATUS, 32'h4, 32'hFF, "channel 1 reads completed while off");
 
     $display("ch1_offline: enable written to 0 while powering up a DIMM that never gives power-good");
     all_ready();
