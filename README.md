@@ -119,9 +119,10 @@ Open, in signoff/pending with their figures:
   east strip, and clock slew 102.8 ps on 15 pins in channel 1. On the tree's database the branch to
   the strip has a long-wire buffer more than the others (runs/signoff_packed.rst); a branch of its
   own across the region is the next change.
-- Five mutants survive the mutants check, which passes its bars; none has a killing test yet, and
-  two look unreachable by a reading of the RTL that is not a proof (runs/signoff_packed.rst,
-  Surviving mutants).
+- Five mutants survived the last mutants check, which passes its bars. `test=ch1_offline` now
+  catches mutant 16 on that check's mutated netlist, and the check has not been run again. The
+  other four read as unreachable from the ports, by a reading of the RTL that is not a proof (run
+  record "Run: bench tests for the surviving mutants").
 - runs/signoff.csv is not recorded yet, since the figures move with the ECO.
 - The design has 106,150 cells after placement, about twice the planned 50,000.
 - `signoff` is the project's sign-off command and a required tool. Nothing is signed off.
