@@ -133,11 +133,29 @@ Mutant                    Before    After
 3, 6, 18, 97              survived  survived, read as unreachable from the ports
 ========================  ========  ==========================================
 
-Not run
--------
+Sign-off of the new bench (run ``mutant_tests_signoff``)
+---------------------------------------------------------
 
-The mutants, coverage and gatesim checks were not run again, so the new step has not been run on the
-netlists, and the check's own verdict for mutant 16 is still to come. The specification gives no bound
-on the time to a response, so the 500 cycles are the bench's own choice for "every request gets
-exactly one response" while traffic runs. Only local reads are held to it. The NDR pick and the
-channel DRS streams are still checked only once the link is idle.
+``signoff run signoff/mtp.toml --only bench,coverage,mutants,gatesim -j 4`` at commit 94891c5, with
+the finished database of run ``signoff_packed`` (before its ECO) for the final netlist, passed all
+four checks in 21 minutes. The mutants check now catches 27 of the 30 drawn over all logic and 19
+of 20 in control logic, with survivors 3, 6, 18 and 97 only:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 617 s
+   PASS  coverage     4 of 4 items passed, 638 s
+   PASS  gatesim      24 of 24 items passed, 981 s
+   PASS  mutants      2 of 2 items passed, 1281 s
+
+Coverage stays at 100% of lines and 99.8% of branches (562 of 563).
+
+Limits of the new step
+----------------------
+
+The specification gives no bound on the time to a response, so the 500 cycles are the bench's own
+choice for "every request gets exactly one response" while traffic runs. Only local reads are held
+to it. The NDR pick and the channel DRS streams are still checked only once the link is idle. The
+readings of mutants 6 and 18 also show logic that never reaches an output in operation: neither read
+buffer's second free-slot search can change a reservation, because two reservations never come in
+consecutive cycles. The RTL is frozen, and this is listed here, not changed.

@@ -44,3 +44,4 @@ signoff_packed_rtl,2026-12-21,2e81e56,rtl check again without its two stale rows
 eco_trial_packed,2026-12-21,2e81e56,ECO repair and global route on the finished database (trial; detailed route not run),20.5,,10.0,0,,,,repair to the 20 ps setup and 10 ps hold margins on extracted wires with 948 changed nets and the reset synchronizer delay stages; global route of the changed nets with no overflow and every net guided; 24 minutes (runs/signoff_packed.rst)
 signoff_packed_head,2026-12-21,2e81e56,full sign-off with the head pending list (not ended),-70.3,,-10.8,,,,,stopped with the session after 75 minutes: 18 checks passed and slack and electrical OPEN by then; rtl mutants clocks sdc constrained exceptions goals record not ended; no verdict
 mutant_tests,2026-12-21,63d0bf0,sign-off design and bench,,,,,,,,mutant 16 caught by test=ch1_offline on the mutated netlist; mutants 3 6 18 97 read as unreachable from the ports; bench runs 22.9 s in all
+mutant_tests_signoff,2026-12-21,94891c5,"sign-off bench, coverage, mutants and gatesim (--only) on the finished database of signoff_packed",,,,,,,,PASS 4 of 4 in 21 min: mutants 27 of 30 and 19 of 20 (survivors 3 6 18 97); coverage 100% lines 99.8% branches; gatesim 24 of 24

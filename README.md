@@ -85,8 +85,8 @@ Closed:
   74b5b06: from now on an RTL change needs a reason from a report, a review or a failing test.
   One change since, for the rtl check's report: the register arrays are declared packed (commit
   bd9ebcf, runs/synth_packed_arrays.rst). The layout figures here are of that RTL.
-- Testbench: 12 runs pass, with coverage (100% of lines, 99.8% of branches) and mutants (26 of 30,
-  19 of 20) in CI. The bench also passes on the synthesized and the final netlist (sign-off's
+- Testbench: 12 runs pass, with coverage (100% of lines, 99.8% of branches) and mutants (27 of 30,
+  19 of 20, run `mutant_tests_signoff`) in CI. The bench also passes on the synthesized and the final netlist (sign-off's
   gatesim, 24 of 24 items).
 - Flow to GDS from an empty build folder: floorplan (core 264.06 x 203.04 um at 52%, die
   266.22 x 205.20 um, PD_CH1 region with an 11 um always-on strip east of it), both grids to M9
@@ -119,10 +119,10 @@ Open, in signoff/pending with their figures:
   east strip, and clock slew 102.8 ps on 15 pins in channel 1. On the tree's database the branch to
   the strip has a long-wire buffer more than the others (runs/signoff_packed.rst); a branch of its
   own across the region is the next change.
-- Five mutants survived the last mutants check, which passes its bars. `test=ch1_offline` now
-  catches mutant 16 on that check's mutated netlist, and the check has not been run again. The
-  other four read as unreachable from the ports, by a reading of the RTL that is not a proof (run
-  record "Run: bench tests for the surviving mutants").
+- Four mutants survive the mutants check, which passes its bars. `test=ch1_offline` catches
+  mutant 16 since run `mutant_tests_signoff`. The other four read as unreachable from the ports,
+  by a reading of the RTL that is not a proof (run record "Run: bench tests for the surviving
+  mutants").
 - runs/signoff.csv is not recorded yet, since the figures move with the ECO.
 - The design has 106,150 cells after placement, about twice the planned 50,000.
 - `signoff` is the project's sign-off command and a required tool. Nothing is signed off.
