@@ -129,7 +129,12 @@ registers are in the domain, and stays where the builder put it. Always-on tree 
 builder put inside the region go just across the nearest edge. ``hclk`` has its own small tree. The
 ten macros are taken off the trees while they are built and then hung on the nearest leaf of their
 own tree, so that their clock pins arrive with the registers beside them instead of early on a macro
-tree. Clock wires are estimated on M5, with the kit's M5 resistance in place of the platform's
+tree. The always-on strip east of the region gets a branch of its own, because the region's rows
+take no always-on buffer and the builder drove the strip's leaf buffers across the region from the
+west. After the tree is built, the strip's 109 leaf buffers are moved onto five band buffers in the
+strip, one for each 40 um of its height, which one more strip buffer drives across the region. That
+buffer is fed from the net of the old path that brings the strip's mean arrival closest to the mean
+of all registers (``clknet_2_3_0_clk_regs`` in run ``cts_strip_feed``). Clock wires are estimated on M5, with the kit's M5 resistance in place of the platform's
 average, and clock nets are routed on M4 to M7, whose resistance is at most that of M5. Tree buffers
 are LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``.
 

@@ -213,3 +213,211 @@ proc mtp::wrap_clock_tree_synthesis {} {
     ::mtp::join_gated_trees
   }
 }
+
+# Tree buffers that a clock net drives, and its other loads: registers, gates and the tree's dummy loads
+proc mtp::clock_loads {net} {
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend buffers $inst
+    } else {
+      lappend sinks $inst
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+# Mean slow-corner arrival at the registers on clk, in ps, over all of them and over the strip's
+proc mtp::strip_arrival {strip_x0} {
+  set sum 0.0
+  set count 0
+  set strip_sum 0.0
+  set strip_count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set time [expr {[dict get $corners slow] * 1e12}]
+    set sum [expr {$sum + $time}]
+    incr count
+    if {[lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 0] >= $strip_x0} {
+      set strip_sum [expr {$strip_sum + $time}]
+      incr strip_count
+    }
+  }
+  if {$count == 0 || $strip_count == 0} {
+    utl::error FLW 1013 "No propagated clock arrival at the registers on clk ($count) or in the strip ($strip_count)."
+  }
+  return [list [expr {$sum / $count}] [expr {$strip_sum / $strip_count}] $strip_count]
+}
+
+# Give the east strip a clock branch of its own, built of buffers inside the strip
+# The strip lies beyond the region, whose rows take no always-on buffer, so the tree builder drove its
+# leaf buffers across the region from last-level buffers in the west: the wire from one of them to ten
+# leaves spread along the strip took 120 ps, and the strip's registers were clocked 58 ps after the
+# mean on average (up to 106 ps) on the tree's database of run signoff_packed. Here one buffer in the
+# strip takes the clock across the region and drives a buffer for each band of the strip's height,
+# and these drive the leaf buffers. The branch starts from the net on the old path whose choice brings
+# the strip's mean arrival closest to the mean of all registers.
+proc mtp::feed_strip_clock {} {
+  set block [mtp::block]
+  set strip_x0 [expr {[lindex [mtp::region_box] 2] + [mtp::to_dbu [mtp::setting MTP_WELL_GAP]]}]
+  set strip_x1 [[$block getCoreArea] xMax]
+  set master [[ord::get_db] findMaster [mtp::setting MTP_STRIP_CLOCK_BUFFER]]
+  set band_pitch [mtp::to_dbu [mtp::setting MTP_STRIP_CLOCK_BAND]]
+
+  # Find the register tree's leaf buffers in the strip and each buffer's input net
+  set parent [dict create]
+  set leaves {}
+  set queue [list [[$block findBTerm clk] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [mtp::clock_loads $net] buffers sinks
+    foreach buffer $buffers {
+      set output [$buffer getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      dict set parent [$buffer getName] $net
+      lappend queue [$output getNet]
+    }
+    set driver [$net getFirstOutput]
+    if {[llength $sinks] == 0 || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set all_in_strip 1
+    foreach sink $sinks {
+      if {[lindex [$sink getLocation] 0] < $strip_x0} {
+        set all_in_strip 0
+      }
+    }
+    if {$all_in_strip && [lindex [$inst getLocation] 0] >= $strip_x0 && [llength $buffers] == 0} {
+      lappend leaves $inst
+    }
+  }
+  if {[llength $leaves] == 0} {
+    utl::error FLW 1014 "No leaf buffer of the register tree lies in the east strip."
+  }
+
+  # Record the old path to the first leaf, root first, as the candidate starts
+  set path {}
+  set name [[lindex $leaves 0] getName]
+  while {[dict exists $parent $name]} {
+    set net [dict get $parent $name]
+    set path [linsert $path 0 [$net getName]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set name [[$driver getInst] getName]
+  }
+
+  # Sort the leaves into bands of the strip's height
+  set bands [dict create]
+  foreach leaf $leaves {
+    set band [expr {[lindex [$leaf getLocation] 1] / $band_pitch}]
+    dict lappend bands $band $leaf
+  }
+  set x [expr {($strip_x0 + $strip_x1) / 2}]
+  set x [expr {min($x, $strip_x1 - [$master getWidth])}]
+
+  # Make the strip's root buffer and its net
+  set root [odb::dbInst_create $block $master mtp_strip_clock_root]
+  set root_net [odb::dbNet_create $block mtp_strip_clock_root]
+  $root_net setSigType CLOCK
+  [$root findITerm Y] connect $root_net
+
+  # Make one buffer for each band, at the band's mean leaf height, on the root's net
+  set band_ys {}
+  set old_nets [dict create]
+  dict for {band members} $bands {
+    set y_sum 0
+    foreach leaf $members {
+      incr y_sum [lindex [$leaf getLocation] 1]
+    }
+    set y [expr {$y_sum / [llength $members]}]
+    lappend band_ys $y
+    set buffer [odb::dbInst_create $block $master mtp_strip_clock_band_$band]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set band_net [odb::dbNet_create $block mtp_strip_clock_band_$band]
+    $band_net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $band_net
+    foreach leaf $members {
+      set input [$leaf findITerm A]
+      dict set old_nets [[$input getNet] getName] [$input getNet]
+      $input disconnect
+      $input connect $band_net
+    }
+  }
+  set band_ys [lsort -integer $band_ys]
+  $root setLocation $x [lindex $band_ys [expr {[llength $band_ys] / 2}]]
+  $root setPlacementStatus PLACED
+
+  # Remove the buffers that drove only the strip before
+  set removed 0
+  set nets [dict values $old_nets]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lassign [mtp::clock_loads $net] buffers sinks
+    if {[llength $buffers] + [llength $sinks] > 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    set upper [$input getNet]
+    $input disconnect
+    $driver disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$upper ne "NULL"} {
+      lappend nets $upper
+    }
+  }
+
+  # Start the branch from the deepest net of the old path that is left, and move up while the strip
+  # stays late, keeping the start closest to the mean
+  set root_input [$root findITerm A]
+  set best ""
+  set best_gap 0.0
+  foreach name [lreverse $path] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [lindex [mtp::clock_loads $net] 0]] == 0} {
+      continue
+    }
+    $root_input connect $net
+    estimate_parasitics -placement
+    lassign [mtp::strip_arrival $strip_x0] mean strip_mean strip_count
+    set gap [expr {$strip_mean - $mean}]
+    utl::info FLW 1015 [format "Strip branch from %s: %d strip registers at %.1f ps against %.1f ps over all (%+.1f)" \
+      $name $strip_count $strip_mean $mean $gap]
+    $root_input disconnect
+    if {$best eq "" || abs($gap) < abs($best_gap)} {
+      set best $net
+      set best_gap $gap
+    }
+    if {$gap < 0} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1016 "No net of the old path to the strip is left to start its branch from."
+  }
+  $root_input connect $best
+  estimate_parasitics -placement
+  utl::info FLW 1017 [format "Strip branch: %d leaf buffers in %d bands, from %s (%+.1f ps from the mean); %d old buffers removed" \
+    [llength $leaves] [dict size $bands] [$best getName] $best_gap $removed]
+  return [llength $leaves]
+}

@@ -6,6 +6,9 @@ export MTP_MACRO_CLOCK_PINS = clk wclk rclk
 # Clock wires are modelled on M5, the layer the tree's trunks use, in place of the platform's average
 export MTP_CLOCK_WIRE_LAYER = M5
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The east strip's own branch: one buffer across the region and one for each band of this height, in um
+export MTP_STRIP_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export MTP_STRIP_CLOCK_BAND = 40
 
 # Port budgets follow the tree: the SDC is sourced again after it, then timing is repaired
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -13,6 +13,8 @@ set ::clock_tree_built 1
 source [mtp::setting MTP_SDC]
 mtp::clock_wire_model
 estimate_parasitics -placement
+mtp::feed_strip_clock
+source [mtp::setting MTP_SDC]
 mtp::report_tree [file join $reports mtp_cts_tree.rpt]
 utl::info FLW 948 [format "Before repair: setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

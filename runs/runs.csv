@@ -45,3 +45,5 @@ eco_trial_packed,2026-12-21,2e81e56,ECO repair and global route on the finished 
 signoff_packed_head,2026-12-21,2e81e56,full sign-off with the head pending list (not ended),-70.3,,-10.8,,,,,stopped with the session after 75 minutes: 18 checks passed and slack and electrical OPEN by then; rtl mutants clocks sdc constrained exceptions goals record not ended; no verdict
 mutant_tests,2026-12-21,63d0bf0,sign-off design and bench,,,,,,,,mutant 16 caught by test=ch1_offline on the mutated netlist; mutants 3 6 18 97 read as unreachable from the ports; bench runs 22.9 s in all
 mutant_tests_signoff,2026-12-21,94891c5,"sign-off bench, coverage, mutants and gatesim (--only) on the finished database of signoff_packed",,,,,,,,PASS 4 of 4 in 21 min: mutants 27 of 30 and 19 of 20 (survivors 3 6 18 97); coverage 100% lines 99.8% branches; gatesim 24 of 24
+cts_bypass,2026-12-21,94891c5,"clock tree stage on the placed database of signoff_packed, with a bypass of the strip branch's fanout-1 buffers (trial, not kept)",0.1,0.0,7.9,,,,,removing two fanout-1 buffers on the strip's branches moved the strip registers' mean arrival by 4.3 ps (528.5 to 524.2 ps); 8269 hold buffers against 8028; dropped
+cts_strip_feed,2026-12-21,94891c5,"clock tree stage on the placed database of signoff_packed, with the strip branch added to the flow of that commit (trial)",0.1,0.0,7.9,,,,,the strip's own branch of 5 band buffers from clknet_2_3_0: strip mean +23.6 ps and latest +34.0 ps from the mean of all registers (were +57.5 and +105.9); hold WNS before repair -76.6 ps (was -106.5); 7029 hold buffers (was 8028); not routed (runs/cts_strip_feed.rst)

@@ -116,9 +116,10 @@ Open, in signoff/pending with their figures:
 - Slew: 166 pins over the Liberty limit at SS (worst 517.8 ps), in the channel 1 read buffer and
   the tracker.
 - Clock tree: port registers up to 89.1 ps from the mean arrival (291 of 3344), the worst in the
-  east strip, and clock slew 102.8 ps on 15 pins in channel 1. On the tree's database the branch to
-  the strip has a long-wire buffer more than the others (runs/signoff_packed.rst); a branch of its
-  own across the region is the next change.
+  east strip, and clock slew 102.8 ps on 15 pins in channel 1. The strip's leaf buffers were driven
+  across the region from the west. The tree stage now gives the strip a branch of its own, which
+  took the strip's latest register from 106 to 34 ps after the mean and saved 999 hold buffers at
+  the tree stage (runs/cts_strip_feed.rst). No run has routed or signed off that tree yet.
 - Four mutants survive the mutants check, which passes its bars. `test=ch1_offline` catches
   mutant 16 since run `mutant_tests_signoff`. The other four read as unreachable from the ports,
   by a reading of the RTL that is not a proof (run record "Run: bench tests for the surviving
