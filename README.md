@@ -13,11 +13,11 @@ at the east edge (picture from `flow/layout_image.tcl`, scaled down; the routed 
 doc/images/layout_final.png).
 
 The block is **not signed off**. `make signoff` from an empty build folder takes the packed RTL to a
-routed GDS with no routing violation (run `signoff_packed`, runs/signoff_packed.rst). In that pass
-the ECO was stopped for time and the full `signoff` run was made on the finished database: static
-drop, power, DRC, LVS, grid, gate-level simulation, equivalence, the rtl check and the project's
-checks pass; setup, hold, the shift-mode removal, slew and clock skew are open, each on the pending
-list (signoff/pending) with its figure. See [Status](#status).
+routed GDS with no routing violation (run `signoff_packed`), and, resumed on that build, through
+the ECO to a full `signoff` run (run `signoff_packed_eco`). After the ECO, setup and hold are met in
+every mode at every corner, and static drop, power, DRC, LVS, grid, gate-level simulation,
+equivalence and the rtl check pass. Slew and the clock tree's port skew and clock slew are open,
+each on the pending list (signoff/pending) with its figure. See [Status](#status).
 
 ## Targets and results
 
@@ -26,20 +26,20 @@ figures rest on the typical-only SRAM timing and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | sign-off on the finished database: WNS -70.3 ps, 336 endpoints, TNS -9.57 ns; after the ECO's route from scratch of the earlier flow -246.8 ps | `signoff_packed`, `eco_reroute` |
-| Hold, SS and FF with OCV | 8 ps uncertainty | -10.8 ps at FF (41 endpoints), SS and TT met; `shift` removal at the reset synchronizers -42.8 ps at SS (the ECO's delay stages, which closed it before, did not run) | `signoff_packed` |
+| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | met after the ECO: worst setup slack +9.5 ps at SS in `func` and `ch1off`; -70.3 ps on the finished database before it | `signoff_packed_eco`, `signoff_packed` |
+| Hold, SS and FF with OCV | 8 ps uncertainty | met after the ECO in every mode: worst +2.5 ps at FF; the `shift` removal at the reset synchronizers met (-42.8 ps before the ECO) | `signoff_packed_eco` |
 | Fabric clock | 2.5 ns | worst setup slack 1,110 ps at SS in `func` | `signoff_clean` |
-| Clock tree | sign-off's port-register rule (55.6 ps), clock slew 60 ps at TT | port registers up to 89.1 ps from the mean at SS (291 of 3344, worst in the east strip); clock slew 102.8 ps at TT on 15 pins in channel 1 | `signoff_packed` |
+| Clock tree | sign-off's port-register rule (55.6 ps), clock slew 60 ps at TT | port registers up to 89.8 ps from the mean at SS (287 of 3344, worst in the east strip); clock slew 102.9 ps at TT on 15 pins in channel 1 | `signoff_packed_eco` |
 | Throughput | at most 2.0 cycles per line | 1.371 cycles per line | bench `test=workload` |
 | Throughput with repeated lines | reported | 2.166 cycles per line | bench `test=workload` |
 | Request to DRAM command | at most 7 cycles | 6 cycles | bench `test=latency` |
-| SLVT share | at most 32% | 14.6% of logic cells in the final database | `make vt-report`, `signoff_packed` |
-| Utilization | 52% | 52% at the floorplan, 53.8% in the final report, 54.3% by `make vt-report` (taps counted) | `signoff_packed` |
-| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 1.37%, `VDD_CH1` 2.36%, `VSS` 2.40% (`VDD_CH1` and `VSS` at the byte-enable regfiles); passes | `signoff_packed` |
-| Routing | clean on M2 to M7 | 0 violations after detailed routing (2 h 40 min, 42.8 GB); DRC deck clean, LVS passes with the two rails apart | `signoff_packed` |
-| Cells | about 50,000 planned | 106,150 placed, 119,521 final | `signoff_packed` |
+| SLVT share | at most 32% | 14.5% of logic cells in the final database | `make vt-report`, `signoff_packed_eco` |
+| Utilization | 52% | 52% at the floorplan, 54.4% in the final database by `make vt-report` (taps counted) | `signoff_packed_eco` |
+| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 1.37%, `VDD_CH1` 2.36%, `VSS` 2.397% (`VDD_CH1` and `VSS` at the byte-enable regfiles); passes, `VSS` by 0.003 points | `signoff_packed_eco` |
+| Routing | clean on M2 to M7 | 0 violations after the ECO's detailed route from guides (3 h 09 min); DRC deck clean, LVS passes with the two rails apart | `signoff_packed_eco` |
+| Cells | about 50,000 planned | 106,150 placed, 119,989 final | `signoff_packed_eco` |
 | Bench coverage | 90% | 100% of lines, 99.8% of branches | bench |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | bench |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `mutant_tests_signoff` |
 | CI time | about 20 minutes | 25 minutes on a clean clone (commit ff410a9); 39 minutes beside a flow run at four threads (commit d06ce12) | `.ci/run` |
 
 ## Using it
@@ -64,18 +64,16 @@ model, the design review, the integration notes and the checks.
 
 ## Status
 
-The figures come from run `signoff_packed` (runs/signoff_packed.rst): `make signoff` in a fresh clone
-of commit 2e81e56, whose flow inputs are those of the head, on a machine with an empty build folder.
-Every stage ran from synthesis to the finished, filled and streamed database (4 h 43 min in all,
-2 h 54 min of it in detailed routing). The ECO would have taken about two hours more and was
-stopped by hand at its start; `make signoff-full`, `make views` and `make -k checks`, the steps that
-`make signoff` runs after a failed ECO, were then run by hand on the finished database.
-That `signoff` run (81 minutes) ended SIGNOFF FAIL: 23 checks passed; slack failed only on the
-`shift` removal miss, which had no pending row since the ECO had closed it before, and rtl only on
-its two stale rows; clocks, electrical and record were open. With the removal row added, `signoff run --only slack` on the same
-database (run `signoff_packed_slack`) stands OPEN. The rtl check passed every item but its two
-pending rows, which no longer match a miss; with them removed, `signoff run --only rtl` (run
-`signoff_packed_rtl`) passes.
+The figures come from run `signoff_packed_eco` (runs/signoff_packed_eco.rst): `make signoff` in the
+clone and build folder of run `signoff_packed` (runs/signoff_packed.rst), whose stages were up to
+date by content, so it began at the ECO. The ECO's repair, global route and detailed route took
+3 h 30 min, the final report and GDS 13 minutes, and the `signoff` run 2 h 25 min. It ended
+SIGNOFF FAIL with 24 checks passing. Every timing item passed, so slack failed only on its five pending rows, written for the database before the ECO,
+which no miss matched. The pending list is read at the start of a run, and the rows were removed
+after it. Clocks, electrical and record were open, and the project's checks passed.
+A second full `signoff` run with the corrected list on the same database (run
+`signoff_packed_eco_head`) had passed slack, 66 of 66 items, and 20 other checks, with electrical
+open, when this status was written; its verdict had not come.
 
 Closed:
 
@@ -86,37 +84,32 @@ Closed:
   One change since, for the rtl check's report: the register arrays are declared packed (commit
   bd9ebcf, runs/synth_packed_arrays.rst). The layout figures here are of that RTL.
 - Testbench: 12 runs pass, with coverage (100% of lines, 99.8% of branches) and mutants (27 of 30,
-  19 of 20, run `mutant_tests_signoff`) in CI. The bench also passes on the synthesized and the final netlist (sign-off's
-  gatesim, 24 of 24 items).
+  19 of 20, run `mutant_tests_signoff`) in CI. The bench also passes on the synthesized and the
+  final netlist (sign-off's gatesim, 24 of 24 items).
 - Flow to GDS from an empty build folder: floorplan (core 264.06 x 203.04 um at 52%, die
   266.22 x 205.20 um, PD_CH1 region with an 11 um always-on strip east of it), both grids to M9
   with the bump array over the strip (13 `VDD`, 17 `VSS` and 5 `VDD_CH1` bumps) and M5 straps over
   the byte-enable regfiles, 8 scan chains with a buffer at every scan port, detailed placement in
   the region, the clock tree with the channel 1 tree in its domain (doc/specification.rst, Clock
-  tree), repair on global routes, routing on M2 to M7 with no violation, fill, GDS. The ECO stage
-  (flow/eco.tcl) is scripted but did not run in this pass.
-- Static drop under 2.4% on all three nets (1.37%, 2.36%, 2.40%), after the supply changes of
-  runs/ir_grid_trial.rst; the drop maps are doc/images `ir_vdd.png` and `ir_vdd_ch1.png`.
+  tree), repair on global routes, routing on M2 to M7 with no violation, fill, GDS, and the ECO
+  on the routed database (flow/eco.tcl, eco_route.tcl and eco_detail.tcl): repair on the extracted
+  wires, global route of the 948 changed nets, detailed route from guides with no violation.
+- Timing in `func`, `ch1off` and `shift` at SS, TT and FF after the ECO: setup +9.5 ps at SS,
+  hold +2.5 ps at FF, the `shift` removal at the reset synchronizers met.
+- Static drop under 2.4% on all three nets (`VDD` 1.37%, `VDD_CH1` 2.36%, `VSS` 2.397%), after
+  the supply changes of runs/ir_grid_trial.rst; the drop maps are doc/images `ir_vdd.png` and `ir_vdd_ch1.png`.
 - Views (`make views`): GDS, LEF, Liberty at SS and FF in sessions of their own, netlist, SPEF, SDC by
   mode, UPF and both drop maps.
-- The project's own checks pass on the finished database: reset state, scan shift through all 8
-  chains, clamps (609 nets), X-propagation after a rail loss, SLVT share (14.6%) and utilization
-  (54.3%); each fails on its bad input (doc/checks.rst).
+- The project's own checks pass on the final database after the ECO: reset state, scan shift
+  through all 8 chains, clamps (609 nets), X-propagation after a rail loss, SLVT share (14.5%) and
+  utilization (54.4%); each fails on its bad input (doc/checks.rst).
 
 Open, in signoff/pending with their figures:
 
-- Setup -70.3 ps at SS (336 endpoints), hold -10.8 ps at FF (41 endpoints), and the `shift`
-  removal at the reset synchronizers (-42.8 ps), on the finished database. The repair on global
-  routes reached -66.8 ps; its estimate of the changed nets comes from placement, and a second pass
-  on their global routes is the next change to that step. The ECO repairs on the extracted wires
-  and inserts the removal's delay stages (closed in run `eco_reroute`). Its repair and global route
-  ran afterwards as a trial on this database (run `eco_trial_packed`): they reached the 20 ps setup
-  and 10 ps hold margins with 948 changed nets and routed them with no overflow. Its detailed route
-  from guides, then the sign-off of its result, is the next run.
-- Slew: 166 pins over the Liberty limit at SS (worst 517.8 ps), in the channel 1 read buffer and
-  the tracker.
-- Clock tree: port registers up to 89.1 ps from the mean arrival (291 of 3344), the worst in the
-  east strip, and clock slew 102.8 ps on 15 pins in channel 1. The strip's leaf buffers were driven
+- Slew: 72 pins over the Liberty limit at SS (worst 494.5 ps), in the channel 1 read buffer, after
+  the ECO (166 before it).
+- Clock tree: port registers up to 89.8 ps from the mean arrival (287 of 3344), the worst in the
+  east strip, and clock slew 102.9 ps on 15 pins in channel 1. The strip's leaf buffers were driven
   across the region from the west. The tree stage now gives the strip a branch of its own, which
   took the strip's latest register from 106 to 34 ps after the mean and saved 999 hold buffers at
   the tree stage (runs/cts_strip_feed.rst). No run has routed or signed off that tree yet.
@@ -124,6 +117,11 @@ Open, in signoff/pending with their figures:
   mutant 16 since run `mutant_tests_signoff`. The other four read as unreachable from the ports,
   by a reading of the RTL that is not a proof (run record "Run: bench tests for the surviving
   mutants").
-- runs/signoff.csv is not recorded yet, since the figures move with the ECO.
-- The design has 106,150 cells after placement, about twice the planned 50,000.
+- runs/signoff.csv is not recorded yet, since the strip's clock branch will move the timing and
+  clock figures.
+- The floorplan check that CI runs on the globally placed database has four pending rows: cells
+  over the keep-out, and always-on cells in the region and on its rail, which the domain step moves
+  out before legalization.
+- The design has 106,150 cells after placement and 119,989 in the final database, about twice
+  the planned 50,000.
 - `signoff` is the project's sign-off command and a required tool. Nothing is signed off.
