@@ -62,9 +62,9 @@ from 23:00.
 
 A second full sign-off (run ``signoff_packed_eco_head``, ``signoff run signoff/mtp.toml --out
 build/signoff_final -j 8`` at commit b67b4c0) started at 23:00 on the same database with the
-corrected pending list. By 00:05 slack had passed 66 of 66 items, electrical was open on its row
-and 20 other checks had passed; ir, clocks, sdc, constrained, exceptions, routing and record had
-not ended, and it had no verdict yet.
+corrected pending list. By 01:28 slack had passed 66 of 66 items, clocks and electrical were open on
+their rows, and every other check but routing had passed (ir, sdc, constrained and exceptions
+among them). Routing had not ended, so the run had no verdict when the session closed.
 
 Before and after the ECO
 ------------------------

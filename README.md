@@ -72,8 +72,9 @@ SIGNOFF FAIL with 24 checks passing. Every timing item passed, so slack failed o
 which no miss matched. The pending list is read at the start of a run, and the rows were removed
 after it. Clocks, electrical and record were open, and the project's checks passed.
 A second full `signoff` run with the corrected list on the same database (run
-`signoff_packed_eco_head`) had passed slack, 66 of 66 items, and 20 other checks, with electrical
-open, when this status was written; its verdict had not come.
+`signoff_packed_eco_head`) had passed slack (66 of 66 items) and every other check but routing, with
+clocks and electrical open on their rows, when the session closed. Routing had not ended, so it has
+no verdict.
 
 Closed:
 
