@@ -112,12 +112,62 @@ proc mtp::attach_macro_clocks {} {
     if {$best eq ""} {
       utl::error FLW 944 "No leaf of $net_name clocks a register near $inst_name."
     }
-    $iterm connect $best
+    set buffer [mtp::macro_clock_buffer $best $iterm]
     incr attached
-    utl::info FLW 945 [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] [mtp::to_um $best_distance]]
+    utl::info FLW 945 [format "%s/%s on %s beside it, fed from %s, %.1f um from that leaf's driver" \
+      $inst_name $pin_name [$buffer getName] [[[$buffer findITerm A] getNet] getName] [mtp::to_um $best_distance]]
   }
   utl::info FLW 946 "Hung $attached macro clock pins on the register tree."
   return $attached
+}
+
+# Drive a macro clock pin from a buffer of its own beside the pin, on the input net of the nearest leaf
+# A macro clock pin loads 25 fF (fakeregfile_64x64 and fakeram7_64x256 Liberty), as much as some forty
+# register clock pins. Hung on a leaf net, the two pins of a byte-enable register file gave that leaf's
+# registers 93 to 103 ps of clock slew at TT (at most 60) on the routed database of run signoff_packed,
+# 22 um from the leaf's driver, and 68 ps 4.7 um from it in channel 0. The new buffer stands at the leaf
+# buffer's level of the tree, so the macro keeps about the leaf's arrival. It joins the leaf buffer's
+# domain, and stands just outside the macro's halo beside the pin.
+proc mtp::macro_clock_buffer {leaf iterm} {
+  set block [mtp::block]
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set macro [$iterm getInst]
+  set name "mtp_macro_clock_[string map {/ _} [$macro getName]]_[[$iterm getMTerm] getName]"
+  set master [[ord::get_db] findMaster [mtp::setting MTP_MACRO_CLOCK_BUFFER]]
+  if {$master eq "NULL" || $feed eq "NULL"} {
+    utl::error FLW 1018 "No buffer [mtp::setting MTP_MACRO_CLOCK_BUFFER] or no input net on [$leaf_buffer getName]."
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set region [mtp::region]
+  if {[$leaf_buffer getRegion] eq $region} {
+    $region addInst $buffer
+    [$block findGroup $mtp::region_name] addInst $buffer
+  }
+
+  # Beside the pin, outside the macro and its halo, on the side of the macro that the pin faces
+  lassign [$iterm getAvgXY] found px py
+  set box [$macro getBBox]
+  if {!$found} {
+    set px [$box xMin]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lassign [mtp::setting MTP_MACRO_HALO] halo_x halo_y
+  set gap [expr {[mtp::to_dbu $halo_x] + [mtp::to_dbu 1.0]}]
+  set width [$master getWidth]
+  if {$px - [$box xMin] <= [$box xMax] - $px} {
+    set x [expr {[$box xMin] - $gap - $width}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  $buffer setLocation $x [expr {$py - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # Write the tree's insertion delay and skew at both corners

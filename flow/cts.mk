@@ -9,6 +9,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # The east strip's own branch: one buffer across the region and one for each band of this height, in um
 export MTP_STRIP_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MTP_STRIP_CLOCK_BAND = 40
+# Each macro clock pin (25 fF) gets a buffer of its own beside it, at the level of the nearest leaf buffer
+export MTP_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
 # Port budgets follow the tree: the SDC is sourced again after it, then timing is repaired
 export SKIP_CTS_REPAIR_TIMING = 1
