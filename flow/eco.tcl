@@ -96,7 +96,7 @@ remove_fillers
 est::set_parasitics_src placement
 set_dont_use [mtp::setting DONT_USE_CELLS]
 mtp::delay_reset_pins
-repair_design -verbose
+repair_design -slew_margin [mtp::setting MTP_ECO_SLEW_MARGIN] -verbose
 repair_timing -setup_margin [mtp::setting MTP_ECO_SETUP_MARGIN] -hold_margin [mtp::setting HOLD_SLACK_MARGIN] -repair_tns 100 -verbose
 set_placement_padding -global -left [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT] \
   -right [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT]

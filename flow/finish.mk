@@ -23,3 +23,9 @@ export MTP_RESET_DELAY_STAGES = 6
 # The route stage's global-route estimate and the extracted slack of its routed database differed by
 # 10.2 ps at SS (-124.7 and -134.9 ps, runs cts_clean and signoff_clean); the margin is twice that.
 export MTP_ECO_SETUP_MARGIN = 20
+# ECO: slew margin of the repair, in percent of each pin's limit, for the same new route
+# After the ECO of run signoff_packed_eco, whose repair cleared every slew miss on its own figures,
+# sign-off read 72 pins over the 320 ps limit at SS: most by 2 to 7% (scan-enable and data pins of
+# the channel 0 queue and the channel 1 buffers) and one net by 55% (a NAND2x1 east of a channel 1
+# macro driving two gates 40 um west of it). The margin covers the first group.
+export MTP_ECO_SLEW_MARGIN = 20
