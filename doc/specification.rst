@@ -127,37 +127,37 @@ domain step then moves it just across the nearest edge of the region, where it s
 soon as the tree is built, every buffer below the gate joins PD_CH1 and ``VDD_CH1``, since all of its
 registers are in the domain, and stays where the builder put it. Always-on tree buffers that the
 builder put inside the region go just across the nearest edge. ``hclk`` has its own small tree. The
-ten macros are taken off the trees while they are built and then hung on the nearest leaf of their
-own tree, so that their clock pins arrive with the registers beside them instead of early on a macro
-tree. The always-on strip east of the region gets a branch of its own, because the region's rows
-take no always-on buffer and the builder drove the strip's leaf buffers across the region from the
-west. After the tree is built, the strip's 109 leaf buffers are moved onto five band buffers in the
-strip, one for each 40 um of its height, which one more strip buffer drives across the region. That
-buffer is fed from the net of the old path that brings the strip's mean arrival closest to the mean
-of all registers (``clknet_2_3_0_clk_regs`` in run ``cts_strip_feed``). Clock wires are estimated on M5, with the kit's M5 resistance in place of the platform's
-average, and clock nets are routed on M4 to M7, whose resistance is at most that of M5. Tree buffers
-are LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``.
+ten macros are taken off the trees while they are built. Afterwards each macro clock pin gets a
+``BUFx12`` of its own just outside the macro's halo beside the pin, fed from the input net of the
+nearest leaf buffer of its own tree. The pin then arrives with the registers beside it instead of
+early on a macro tree, and its 25 fF load stays off the leaf nets. Hung on a leaf net directly, the
+two clock pins of a byte-enable regfile gave that leaf's registers up to 103 ps of clock slew at TT
+(run ``signoff_packed``). The always-on strip east of the region gets a branch of its own, because
+the region's rows take no always-on buffer and the builder drove the strip's leaf buffers across the
+region from the west. After the tree is built, the strip's 109 leaf buffers are moved onto five band
+buffers in the strip, one for each 40 um of its height, which one more strip buffer drives across
+the region. That buffer is fed from the net of the old path that brings the strip's mean arrival
+closest to the mean of all registers (``clknet_2_3_0_clk_regs``). Clock wires are estimated on M5,
+with the kit's M5 resistance in place of the platform's average, and clock nets are routed on M4 to
+M7, whose resistance is at most that of M5. Tree buffers are LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``.
 
-Measured on the database after the tree and its timing repair (run ``cts_clean``, flow log
-``4_1_cts`` and the report ``mtp_cts_tree_repaired.rpt``):
+Measured on the database after the tree and its timing repair (run ``signoff_tree``, flow log
+``4_1_cts`` and the report ``mtp_cts_tree_repaired.rpt``, with the flow's estimated wires):
 
 ==========================  ======================================================
 Item                        Value
 ==========================  ======================================================
-``clk`` sinks               12,779 registers on the register tree, 4,218 on channel 1
-Channel 1 tree              932 cells below the clock gate, all in PD_CH1
-Clock gate                  clock pin at 138 ps at SS
-``clk`` latency at SS       335 ps to 548 ps (the channel 1 regfile's read clock)
-``clk`` skew                212.8 ps at SS, 127.3 ps at FF
-``hclk``                    75 to 90 ps at SS, 15 ps of skew
-Hold buffers                8,398 from the repair after the tree
+Channel 1 tree              936 buffers below the clock gate, all in PD_CH1
+Clock gate                  clock pin at 139 ps at SS
+``clk`` latency at SS       350 ps to 518 ps (``u_ch1/u_read_buffer`` registers last)
+``clk`` skew                168.1 ps at SS, 100.5 ps at FF
+Strip registers             mean arrival 8.3 ps before the mean of all registers
+``hclk``                    73 to 88 ps at SS, 15 ps of skew
+Hold buffers                6,641 from the repair after the tree
 ==========================  ======================================================
 
-In the earlier run ``cts_strip`` the domain step left 418 of the 557 channel 1 tree buffers
-always-on and moved them to the region's edges, where their wires crossed the region. The channel 1
-registers then arrived at up to 865 ps and the skew was 307 ps. Balancing the gated tree against the
-register tree, and the always-on port registers in the east strip, which the register tree reaches
-only across the region, is open work.
+Balancing the gated tree against the register tree is open work. At SS the latest register is in
+``u_ch1/u_read_buffer``, at FF in ``u_ingress``.
 
 Supply
 ------
