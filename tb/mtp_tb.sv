@@ -17,6 +17,14 @@ module mtp_tb;
   localparam int LOCAL_STREAM_READS = 1200;
   localparam int LOCAL_WAIT_LIMIT = 500;
 
+  // Counted cycles from acceptance to answer (answer_wait says which cycles count). A read alone
+  // takes the 7 cycles that the specification allows to its command, the controller's delay (at most
+  // 90 cycles in this bench) and 10 cycles more to beat 1 on the link, since it takes 17 cycles in
+  // all with no delay. Ahead of it can be the 48 tracker entries, the 4 other requests between the
+  // ports and the tracker, and the 8 younger row hits that the pick may prefer before it goes as the
+  // oldest, each two cycles at its busiest port. That makes 7 + 90 + 10 + 2 x 60 = 227 cycles.
+  localparam int ANSWER_WAIT_LIMIT = 227;
+
   // Clocks, resets and test pins
   logic clk;
   logic rst_n;
@@ -412,6 +420,12 @@ module mtp_tb;
   longint sequence_next;
   int active_tags [$];
 
+  // Answer waits, and the older requests to the same line still outstanding
+  int tag_counted_wait [65536];
+  int tag_ahead [65536];
+  logic [45:0] tag_address [65536];
+  logic tag_late [65536];
+
   // Counters
   longint accepted_total;
   longint released_total;
@@ -449,17 +463,32 @@ module mtp_tb;
     logic [511:0] mask;
     int old_version;
     int new_version;
+    int other;
     tag = int'(item.tag);
     decoded = hdm_decode(item.address, shadow_ranges);
     hit = decoded[29];
     channel = hit ? decoded[28] : 1'b0;
     cla = hit ? decoded[27:0] : 28'd0;
     if (tag_active[tag]) fail($sformatf("bench reused tag 0x%04h", tag));
+
+    // Count the older requests to the line. Of a Req and RwD pair taken in one edge, either may go
+    // first, so each counts the other.
+    tag_ahead[tag] = 0;
+    foreach (active_tags[index]) begin
+      other = active_tags[index];
+      if (tag_channel[other] == channel && tag_cla[other] == cla) begin
+        tag_ahead[tag]++;
+        if (tag_cycle[other] == cycle) tag_ahead[other]++;
+      end
+    end
     tag_active[tag] = 1'b1;
     tag_done[tag] = 1'b0;
     active_tags.push_back(tag);
     tag_cycle[tag] = cycle;
     tag_sequence[tag] = sequence_next++;
+    tag_counted_wait[tag] = 0;
+    tag_address[tag] = item.address;
+    tag_late[tag] = 1'b0;
     tag_channel[tag] = channel;
     tag_cla[tag] = cla;
     tag_epoch[tag] = ch1_epoch;
@@ -543,7 +572,53 @@ module mtp_tb;
     end
   endfunction
 
+  // Longest answer wait of each request kind
+  localparam int WAIT_KINDS = 6;
+  int kind_answers [WAIT_KINDS];
+  int longest_wait [WAIT_KINDS];
+  int longest_counted_wait [WAIT_KINDS];
+  int longest_counted_tag [WAIT_KINDS];
+
+  function automatic int wait_kind(input int tag);
+    if (tag_read[tag] && tag_dram[tag] && !tag_force_local[tag]) return tag_channel[tag] ? 1 : 0;
+    if (tag_read[tag]) return 2;
+    if (tag_write[tag]) return tag_channel[tag] ? 4 : 3;
+    return 5;
+  endfunction
+
+  function automatic string wait_kind_name(input int kind);
+    case (kind)
+      0: return "ch0 read";
+      1: return "ch1 read";
+      2: return "local read";
+      3: return "ch0 write";
+      4: return "ch1 write";
+      default: return "no-data";
+    endcase
+  endfunction
+
+  function automatic void record_wait(input int tag);
+    int kind;
+    int waited;
+    kind = wait_kind(tag);
+    waited = int'(cycle - tag_cycle[tag]);
+    kind_answers[kind]++;
+    if (waited > longest_wait[kind]) longest_wait[kind] = waited;
+    if (tag_counted_wait[tag] > longest_counted_wait[kind]) begin
+      longest_counted_wait[kind] = tag_counted_wait[tag];
+      longest_counted_tag[kind] = tag;
+    end
+  endfunction
+
   function automatic void release_tag(input int tag);
+    int other;
+    record_wait(tag);
+    foreach (active_tags[index]) begin
+      other = active_tags[index];
+      if (other != tag && tag_channel[other] == tag_channel[tag] && tag_cla[other] == tag_cla[tag] && tag_ahead[other] > 0
+          && (tag_sequence[other] > tag_sequence[tag] || tag_cycle[other] == tag_cycle[tag]))
+        tag_ahead[other]--;
+    end
     tag_active[tag] = 1'b0;
     tag_done[tag] = 1'b1;
     drop_active(tag);
@@ -888,6 +963,42 @@ module mtp_tb;
       end
     end else begin
       s2m_drs_ready <= chance(drs_ready_percent);
+    end
+  end
+
+  // A cycle counts toward a request's wait unless something outside holds the block (a response or
+  // command offered and refused, beat 1 of a write not yet offered, read returns held by a
+  // controller, channel 1 powering up or changing state), or the request or one ahead of it in the
+  // tracker's arrival order still waits for an older request to its own line
+  logic outside_hold;
+  logic behind_line;
+  int late_messages;
+
+  always @(posedge clk) begin : answer_wait
+    int tag;
+    outside_hold = rst_n !== 1'b1
+                   || (s2m_ndr_valid === 1'b1 && s2m_ndr_ready !== 1'b1)
+                   || (s2m_drs_valid === 1'b1 && s2m_drs_ready !== 1'b1)
+                   || (ch0_cmd_valid === 1'b1 && ch0_cmd_ready !== 1'b1)
+                   || (ch1_cmd_valid === 1'b1 && ch1_cmd_ready !== 1'b1)
+                   || (rwd_second && m2s_rwd_valid !== 1'b1)
+                   || (hold_returns[0] && dram_returns_due[0] > 0)
+                   || (hold_returns[1] && dram_returns_due[1] > 0)
+                   || ch1_mode == UNKNOWN || (pwr_ch1_req === 1'b1 && ch1_reset === 1'b1);
+    behind_line = 1'b0;
+    foreach (active_tags[index]) begin
+      tag = active_tags[index];
+      if (tag_ahead[tag] > 0) behind_line = 1'b1;
+      if (!outside_hold && !behind_line) tag_counted_wait[tag]++;
+      if (tag_counted_wait[tag] > ANSWER_WAIT_LIMIT && !tag_late[tag]) begin
+        tag_late[tag] = 1'b1;
+        if (late_messages < 10)
+          fail($sformatf("%s tag 0x%04h (%s, ch%0d CLA 0x%07h, address 0x%012h) unanswered %0d cycles after its acceptance at cycle %0d, %0d of them counted, over the limit of %0d",
+                         request_name(tag), tag, port_name(tag), tag_channel[tag], tag_cla[tag], tag_address[tag],
+                         cycle - tag_cycle[tag], tag_cycle[tag], tag_counted_wait[tag], ANSWER_WAIT_LIMIT));
+        else errors++;
+        late_messages++;
+      end
     end
   end
 
@@ -3219,6 +3330,12 @@ module mtp_tb;
     int total;
     total = errors + dram_errors[0] + dram_errors[1];
     foreach (stable_errors[index]) total += stable_errors[index];
+    $display("answer waits from acceptance, and the counted cycles held to the limit of %0d:", ANSWER_WAIT_LIMIT);
+    for (int kind = 0; kind < WAIT_KINDS; kind++) begin
+      if (kind_answers[kind] > 0)
+        $display("  %s: %0d answered, longest %0d cycles, %0d counted (tag 0x%h)", wait_kind_name(kind),
+                 kind_answers[kind], longest_wait[kind], longest_counted_wait[kind], 16'(longest_counted_tag[kind]));
+    end
     $display("summary: %0d requests, %0d responses checked, %0d commands matched, %0d older reads checked against the pick order, %0d DevLoad checks, %0d local reads, %0d channel 1 power-ups",
              requests_accepted, responses_checked, commands_matched, order_checks, devload_checks, local_reads, power_ups);
     if (total == 0 && requests_accepted > 0) begin
@@ -3364,6 +3481,10 @@ module mtp_tb;
       tag_cycle[tag] = 0;
       tag_sequence[tag] = 0;
       tag_command_number[tag] = 0;
+      tag_counted_wait[tag] = 0;
+      tag_ahead[tag] = 0;
+      tag_address[tag] = '0;
+      tag_late[tag] = 1'b0;
     end
     for (int index = 0; index < 16; index++) occupancy_history[index] = 0;
     for (int channel = 0; channel < 2; channel++) begin
@@ -3383,6 +3504,13 @@ module mtp_tb;
       devload_low[channel] = 0;
       devload_high[channel] = 0;
       devload_known[channel] = 1'b0;
+    end
+    late_messages = 0;
+    for (int kind = 0; kind < WAIT_KINDS; kind++) begin
+      kind_answers[kind] = 0;
+      longest_wait[kind] = 0;
+      longest_counted_wait[kind] = 0;
+      longest_counted_tag[kind] = 0;
     end
     tag_next = 16'h1000;
     sequence_next = 0;
