@@ -5,7 +5,7 @@ Until now the testbench held only the local reads of ``test=ch1_offline`` to a w
 traffic ran (500 cycles, with every ready high). Every other request was checked for its answer only
 once the link had gone idle, so a request that the NDR pick, a channel's DRS stream or a queue pick
 passed over for hundreds of cycles still passed, as long as it drained at the end. Run
-``bench_wait_limit`` (commit 9d19491) closes this. Every accepted request, in every test, must now
+``bench_wait_limit`` (commit 039cdca) closes this. Every accepted request, in every test, must now
 get its answer (its NDR, or beat 1 of its DRS) within 227 counted cycles of the edge that accepted
 it. The check runs every cycle, and a request over the limit fails at once:
 

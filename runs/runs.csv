@@ -49,4 +49,4 @@ cts_bypass,2026-12-21,94891c5,"clock tree stage on the placed database of signof
 cts_strip_feed,2026-12-21,94891c5,"clock tree stage on the placed database of signoff_packed, with the strip branch added to the flow of that commit (trial)",0.1,0.0,7.9,,,,,the strip's own branch of 5 band buffers from clknet_2_3_0: strip mean +23.6 ps and latest +34.0 ps from the mean of all registers (were +57.5 and +105.9); hold WNS before repair -76.6 ps (was -106.5); 7029 hold buffers (was 8028); not routed (runs/cts_strip_feed.rst)
 signoff_packed_eco,2026-12-21,94891c5,"make signoff resumed at the ECO on the build of signoff_packed: ECO, final report, GDS, views, full sign-off, checks",9.5,0.0,2.5,0,0,15984,119989,"SIGNOFF FAIL: 24 passed; slack failed only on its five stale pending rows (every timing item passed); clocks, electrical and record open; ECO 3 h 30 min (detailed route 3 h 09 min, 0 violations); sign-off 2 h 25 min (runs/signoff_packed_eco.rst)"
 signoff_packed_eco_head,2026-12-21,b67b4c0,"full sign-off of the signoff_packed_eco database with the corrected pending list (not ended)",9.5,0.0,2.5,,,,,"stopped by the session end at 01:28 with routing not ended: slack PASS 66 of 66, clocks and electrical OPEN on their rows, every other check passed; no verdict"
-bench_wait_limit,2026-12-22,9d19491,sign-off bench,,,,,,,,every request held to 227 counted cycles from acceptance to answer; 16 of 16 pass with the longest counted wait 115 (129 over 167 more seeded runs); a withheld NDR grant and a withheld channel 1 DRS grant both fail (runs/bench_wait_limit.rst)
+bench_wait_limit,2026-12-22,039cdca,sign-off bench,,,,,,,,every request held to 227 counted cycles from acceptance to answer; 16 of 16 pass with the longest counted wait 115 (129 over 167 more seeded runs); a withheld NDR grant and a withheld channel 1 DRS grant both fail (runs/bench_wait_limit.rst)
