@@ -10,6 +10,26 @@ set block [mtp::block]
 mtp::wrap_detailed_placement
 set_propagated_clock [all_clocks]
 
+# Rename each net that shares its name with an instance
+# Verilog keeps instances and wires in one name space, and the clock tree step names the strip
+# branch's and the macro clock buffers' nets after their buffers. Read back, the finished database's
+# netlist stopped yosys in sign-off ("a signal with the same name was already created").
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set new_name ${name}_net
+  set suffix 0
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    set new_name ${name}_net[incr suffix]
+  }
+  $net rename $new_name
+  incr renamed
+}
+utl::info FLW 1019 "Renamed $renamed nets that shared an instance's name."
+
 # Time the routed design with extracted parasitics, read for each corner
 # extract_parasitics alone leaves the timer on its estimates, so the SPEF is written and read back.
 proc mtp::extract {name} {
