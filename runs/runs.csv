@@ -50,3 +50,6 @@ cts_strip_feed,2026-12-21,94891c5,"clock tree stage on the placed database of si
 signoff_packed_eco,2026-12-21,94891c5,"make signoff resumed at the ECO on the build of signoff_packed: ECO, final report, GDS, views, full sign-off, checks",9.5,0.0,2.5,0,0,15984,119989,"SIGNOFF FAIL: 24 passed; slack failed only on its five stale pending rows (every timing item passed); clocks, electrical and record open; ECO 3 h 30 min (detailed route 3 h 09 min, 0 violations); sign-off 2 h 25 min (runs/signoff_packed_eco.rst)"
 signoff_packed_eco_head,2026-12-21,b67b4c0,"full sign-off of the signoff_packed_eco database with the corrected pending list (not ended)",9.5,0.0,2.5,,,,,"stopped by the session end at 01:28 with routing not ended: slack PASS 66 of 66, clocks and electrical OPEN on their rows, every other check passed; no verdict"
 bench_wait_limit,2026-12-22,039cdca,sign-off bench,,,,,,,,every request held to 227 counted cycles from acceptance to answer; 16 of 16 pass with the longest counted wait 115 (129 over 167 more seeded runs); a withheld NDR grant and a withheld channel 1 DRS grant both fail (runs/bench_wait_limit.rst)
+signoff_tree,2026-12-22,72bcbd7,"make signoff on the build of signoff_packed_eco from the clock tree (strip branch, macro clock buffers) through finishing; stopped at the ECO",-64.3,,-29.5,0,0,15814,117733,"clock tree 18.7 min (6641 hold buffers), global route and repair 28.5 min, detailed route 2 h 57 min (0 violations, peak 43.4 GB), finishing 23 min; flow slack at SS and FF before the ECO (runs/signoff_tree.rst)"
+signoff_tree_clocks,2026-12-22,72bcbd7,"sign-off clocks and ir (--only) on the finished database of signoff_tree, before the ECO",,,,,,,,"clocks FAIL on the stale clock slew row: clock slew 39.6 ps at TT (was 102.9); port skew 69.9 ps early at SS (925 of 3344 over), 46.4 at TT and 33.8 at FF pass; ir ERROR: yosys stopped on nets named like instances, renamed by the ECO since 6d45a4f"
+eco_trial_tree,2026-12-22,6d45a4f,"ECO repair step alone (flow/eco.tcl) on the finished database of signoff_tree (trial, not used)",20.8,,10.0,,,,,"18 nets renamed; setup -64.25 and hold -7.66 ps before it on extracted wires; 156 slew nets with the 20% margin (172 buffers), 472 hold buffers, 1310 changed nets; figures are the repair's own estimates"

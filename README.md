@@ -16,8 +16,11 @@ The block is **not signed off**. `make signoff` from an empty build folder takes
 routed GDS with no routing violation (run `signoff_packed`), and, resumed on that build, through
 the ECO to a full `signoff` run (run `signoff_packed_eco`). After the ECO, setup and hold are met in
 every mode at every corner, and static drop, power, DRC, LVS, grid, gate-level simulation,
-equivalence and the rtl check pass. Slew and the clock tree's port skew and clock slew are open,
-each on the pending list (signoff/pending) with its figure. See [Status](#status).
+equivalence and the rtl check pass. The clock tree has since changed (a branch of its own for the
+east strip, a buffer for each macro clock pin). `make signoff` on the same build has routed the new
+tree with no violation (run `signoff_tree`), and its clock slew now passes, but its ECO and full
+sign-off have not run yet. Port skew at SS and slew are open, each on the pending list
+(signoff/pending) with its figure. See [Status](#status).
 
 ## Targets and results
 
@@ -29,7 +32,7 @@ figures rest on the typical-only SRAM timing and are estimates.
 | Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | met after the ECO: worst setup slack +9.5 ps at SS in `func` and `ch1off`; -70.3 ps on the finished database before it | `signoff_packed_eco`, `signoff_packed` |
 | Hold, SS and FF with OCV | 8 ps uncertainty | met after the ECO in every mode: worst +2.5 ps at FF; the `shift` removal at the reset synchronizers met (-42.8 ps before the ECO) | `signoff_packed_eco` |
 | Fabric clock | 2.5 ns | worst setup slack 1,110 ps at SS in `func` | `signoff_clean` |
-| Clock tree | sign-off's port-register rule (55.6 ps), clock slew 60 ps at TT | port registers up to 89.8 ps from the mean at SS (287 of 3344, worst in the east strip); clock slew 102.9 ps at TT on 15 pins in channel 1 | `signoff_packed_eco` |
+| Clock tree | sign-off's port-register rule (55.6 ps), clock slew 60 ps at TT | clock slew 39.6 ps at TT, none over; port registers up to 69.9 ps early at SS (925 of 3344, the east strip), 46.4 ps at TT and 33.8 ps at FF; finished database before the ECO (102.9 ps and 89.8 ps late after the ECO of the earlier tree) | `signoff_tree_clocks`, `signoff_packed_eco` |
 | Throughput | at most 2.0 cycles per line | 1.371 cycles per line | bench `test=workload` |
 | Throughput with repeated lines | reported | 2.166 cycles per line | bench `test=workload` |
 | Request to DRAM command | at most 7 cycles | 6 cycles | bench `test=latency` |
@@ -64,17 +67,22 @@ model, the design review, the integration notes and the checks.
 
 ## Status
 
-The figures come from run `signoff_packed_eco` (runs/signoff_packed_eco.rst): `make signoff` in the
-clone and build folder of run `signoff_packed` (runs/signoff_packed.rst), whose stages were up to
-date by content, so it began at the ECO. The ECO's repair, global route and detailed route took
-3 h 30 min, the final report and GDS 13 minutes, and the `signoff` run 2 h 25 min. It ended
-SIGNOFF FAIL with 24 checks passing. Every timing item passed, so slack failed only on its five pending rows, written for the database before the ECO,
-which no miss matched. The pending list is read at the start of a run, and the rows were removed
-after it. Clocks, electrical and record were open, and the project's checks passed.
-A second full `signoff` run with the corrected list on the same database (run
-`signoff_packed_eco_head`) had passed slack (66 of 66 items) and every other check but routing, with
-clocks and electrical open on their rows, when the session closed. Routing had not ended, so it has
-no verdict.
+The latest run is `signoff_tree` (runs/signoff_tree.rst): `make signoff` in the clone and build
+folder of run `signoff_packed_eco`, from the clock tree stage, whose inputs had changed. The tree,
+global route and repair, detailed route (2 h 57 min, no violation) and finishing ran, and the run was
+stopped at the start of the ECO. A sign-off of the clock checks on the finished database (run
+`signoff_tree_clocks`) found the clock slew met (39.6 ps against 60 ps at TT) and port skew met at TT
+and FF but 69.9 ps at SS, where the strip's new branch is early. The same run stopped in its
+netlist step, because the tree step names two kinds of clock net after their buffers; the ECO now
+renames those nets first (18 of them). The ECO, views, full sign-off and project checks of this tree
+are the next run, resumed on the same build.
+
+The figures below the new tree's are from run `signoff_packed_eco` (runs/signoff_packed_eco.rst),
+`make signoff` resumed at the ECO on the build of run `signoff_packed`. It ended SIGNOFF FAIL with
+24 checks passing. Every timing item passed, so slack failed only on its five pending rows, written
+for the database before the ECO, which no miss matched. A second full `signoff` run with the
+corrected list on the same database (run `signoff_packed_eco_head`) had passed slack and every
+other check but routing when it was stopped, so it has no verdict.
 
 Closed:
 
@@ -84,9 +92,10 @@ Closed:
   74b5b06: from now on an RTL change needs a reason from a report, a review or a failing test.
   One change since, for the rtl check's report: the register arrays are declared packed (commit
   bd9ebcf, runs/synth_packed_arrays.rst). The layout figures here are of that RTL.
-- Testbench: 12 runs pass, with coverage (100% of lines, 99.8% of branches) and mutants (27 of 30,
-  19 of 20, run `mutant_tests_signoff`) in CI. The bench also passes on the synthesized and the
-  final netlist (sign-off's gatesim, 24 of 24 items).
+- Testbench: 12 runs pass, every accepted request held to 227 counted cycles from acceptance to answer (run `bench_wait_limit`), with coverage (100% of lines, 99.8% of branches) and mutants (27 of 30,
+  19 of 20, run `mutant_tests_signoff`) in CI. The bench before the wait limit also passed on the
+  synthesized and the final netlist (sign-off's gatesim, 24 of 24 items); the present bench has not
+  run on netlists.
 - Flow to GDS from an empty build folder: floorplan (core 264.06 x 203.04 um at 52%, die
   266.22 x 205.20 um, PD_CH1 region with an 11 um always-on strip east of it), both grids to M9
   with the bump array over the strip (13 `VDD`, 17 `VSS` and 5 `VDD_CH1` bumps) and M5 straps over
@@ -108,18 +117,18 @@ Closed:
 Open, in signoff/pending with their figures:
 
 - Slew: 72 pins over the Liberty limit at SS (worst 494.5 ps), in the channel 1 read buffer, after
-  the ECO (166 before it).
-- Clock tree: port registers up to 89.8 ps from the mean arrival (287 of 3344), the worst in the
-  east strip, and clock slew 102.9 ps on 15 pins in channel 1. The strip's leaf buffers were driven
-  across the region from the west. The tree stage now gives the strip a branch of its own, which
-  took the strip's latest register from 106 to 34 ps after the mean and saved 999 hold buffers at
-  the tree stage (runs/cts_strip_feed.rst). No run has routed or signed off that tree yet.
+  the ECO of run `signoff_packed_eco`. The ECO now repairs slew with a 20% margin; no routed run
+  has measured that yet.
+- Port skew: port registers up to 69.9 ps from the mean arrival at SS (925 of 3344), the east
+  strip early, on the finished database of run `signoff_tree`. The strip's branch was chosen on the
+  flow's estimate of the tree, which put the strip 8.3 ps early; its start or depth has to be chosen
+  on routed figures at both corners, which needs a new run from the clock tree.
 - Four mutants survive the mutants check, which passes its bars. `test=ch1_offline` catches
   mutant 16 since run `mutant_tests_signoff`. The other four read as unreachable from the ports,
   by a reading of the RTL that is not a proof (run record "Run: bench tests for the surviving
   mutants").
-- runs/signoff.csv is not recorded yet, since the strip's clock branch will move the timing and
-  clock figures.
+- runs/signoff.csv is not recorded yet, since the ECO and full sign-off of the new tree have not
+  run.
 - The floorplan check that CI runs on the globally placed database has four pending rows: cells
   over the keep-out, and always-on cells in the region and on its rail, which the domain step moves
   out before legalization.
