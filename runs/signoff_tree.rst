@@ -135,6 +135,20 @@ the clock tree.
 The layout picture of the finished database is doc/images/layout_tree_finished.png
 (``flow/layout_image.tcl``, scaled to 760 pixels wide with ImageMagick).
 
+The names matter here too. The flow's SPEF of the finished database holds both the net and the
+buffer ``mtp_strip_clock_root`` in its name map, and the timer then annotated the branch's nets with
+their pin loads only (4.3 fF on the root's output, against 22.2 fF in the SPEF). With the 18 nets
+renamed in the session and in a copy of the SPEF, the same analysis gave::
+
+   slow strip: all 935 registers -35.8..-21.8 mean -28.0; port 269 registers -33.4..-21.8 mean -27.8
+   slow rest: all 16062 registers -57.2..+107.4 mean +1.6; port 1764 registers -53.2..+58.0 mean -8.1
+   fast strip: all 935 registers -16.4..-3.1 mean -8.5; port 269 registers -16.3..-3.1 mean -7.0
+   PORTSKEW slow: ... 2033 port registers, 1 over 55.6 ps, worst +58.0 ps at u_ch1/u_read_buffer/slot_tid[143]
+
+So sign-off's 69.9 ps on this database is most likely an artefact of the same name clash, and the
+ECO's renaming should bring the strip within the limit. This is the analysis script's reading, not a
+sign-off figure; the next full sign-off decides it.
+
 Not run
 -------
 
