@@ -139,7 +139,8 @@ proc mtp::macro_clock_buffer {leaf iterm} {
     utl::error FLW 1018 "No buffer [mtp::setting MTP_MACRO_CLOCK_BUFFER] or no input net on [$leaf_buffer getName]."
   }
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # Verilog keeps instances and wires in one name space: the net takes a suffix
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
@@ -378,7 +379,7 @@ proc mtp::feed_strip_clock {} {
 
   # Make the strip's root buffer and its net
   set root [odb::dbInst_create $block $master mtp_strip_clock_root]
-  set root_net [odb::dbNet_create $block mtp_strip_clock_root]
+  set root_net [odb::dbNet_create $block mtp_strip_clock_root_net]
   $root_net setSigType CLOCK
   [$root findITerm Y] connect $root_net
 
@@ -395,7 +396,7 @@ proc mtp::feed_strip_clock {} {
     set buffer [odb::dbInst_create $block $master mtp_strip_clock_band_$band]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set band_net [odb::dbNet_create $block mtp_strip_clock_band_$band]
+    set band_net [odb::dbNet_create $block mtp_strip_clock_band_${band}_net]
     $band_net setSigType CLOCK
     [$buffer findITerm A] connect $root_net
     [$buffer findITerm Y] connect $band_net

@@ -11,9 +11,11 @@ mtp::wrap_detailed_placement
 set_propagated_clock [all_clocks]
 
 # Rename each net that shares its name with an instance
-# Verilog keeps instances and wires in one name space, and the clock tree step names the strip
-# branch's and the macro clock buffers' nets after their buffers. Read back, the finished database's
-# netlist stopped yosys in sign-off ("a signal with the same name was already created").
+# Verilog keeps instances and wires in one name space. Up to commit 2751563 the clock tree step named
+# the strip branch's and the macro clock buffers' nets after their buffers; read back, the finished
+# database's netlist of run signoff_tree stopped yosys in sign-off ("a signal with the same name was
+# already created"), and the timer gave those nets no wire parasitics. The step now gives its nets a
+# suffix, and this rename stays as a guard for any net named like an instance.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
