@@ -40,7 +40,7 @@ define flow_digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: synth floorplan place place-global cts route finish eco flow-always
+.PHONY: synth floorplan place place-global cts grt route finish eco flow-always
 
 FLOW_ORFS_LATE = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(FLOW_LATE_CORES),$(FLOW_ORFS))
 
@@ -90,6 +90,7 @@ $(flow_stamps)/place.done: $(flow_stamps)/place.digest
 	touch $@
 
 cts: $(flow_stamps)/cts.done
+grt: $(flow_stamps)/grt.done
 route: $(flow_stamps)/route.done
 finish: $(flow_stamps)/finish.done
 
@@ -107,9 +108,15 @@ $(flow_stamps)/cts.done: $(flow_stamps)/cts.digest
 	$(FLOW_ORFS_LATE) do-cts
 	touch $@
 
-$(flow_stamps)/route.done: $(flow_stamps)/route.digest
+# Global route with its repair, and detailed route, each with a stamp, so that a stopped detailed
+# route starts again from the repaired global route
+$(flow_stamps)/grt.done: $(flow_stamps)/route.digest
 	$(FLOW_ORFS_LATE) clean_route
-	$(FLOW_ORFS_LATE) do-route
+	$(FLOW_ORFS_LATE) do-5_1_grt
+	touch $@
+
+$(flow_stamps)/route.done: $(flow_stamps)/grt.done
+	$(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Timing ECO on the routed database: the repaired database replaces the filled one, and the final

@@ -55,7 +55,7 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3. `make help` li
 | `.ci/run` | what CI runs: `make ci`, the bench with coverage and mutants beside the flow through global placement, the floorplan check and `signoff --early` (21 minutes on a clean clone, most of it synthesis and placement) |
 | `make bench` | `signoff` lock, design and bench checks on the RTL |
 | `make model` | the Murphi protocol models (outside CI, needs the `rumur` package) |
-| `make synth floorplan place cts route finish eco` | the flow stage by stage, into build/flow; each stage reruns when the content of its inputs changes |
+| `make synth floorplan place cts grt route finish eco` | the flow stage by stage, into build/flow; each stage reruns when the content of its inputs changes |
 | `make check-floorplan early` | the floorplan and scan targets, and `signoff --early` on the placed database |
 | `make checks` | the project's own netlist checks (doc/checks.rst) |
 | `make pick-equiv` | the proof that the rewritten channel pick equals its earlier form |
