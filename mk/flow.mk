@@ -44,6 +44,11 @@ endef
 
 FLOW_ORFS_LATE = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(FLOW_LATE_CORES),$(FLOW_ORFS))
 
+# Detailed routing, finishing and the ECO run on 12 threads. The detailed router peaked at 44.3 GB on
+# 12 threads (43.4 GB on 8) of the machine's 47 GB, so nothing heavy may run beside these stages.
+FLOW_ROUTE_CORES = 12
+FLOW_ORFS_ROUTE = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(FLOW_ROUTE_CORES),$(FLOW_ORFS))
+
 synth: $(flow_stamps)/synth.done
 floorplan: $(flow_stamps)/floorplan.done
 place: $(flow_stamps)/place.done
@@ -116,7 +121,7 @@ $(flow_stamps)/grt.done: $(flow_stamps)/route.digest
 	touch $@
 
 $(flow_stamps)/route.done: $(flow_stamps)/grt.done
-	$(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Timing ECO on the routed database: the repaired database replaces the filled one, and the final
@@ -127,17 +132,17 @@ $(flow_stamps)/eco.digest: $(flow_stamps)/finish.done flow-always
 	$(call flow_digest,$(flow_eco_inputs))
 
 $(flow_stamps)/eco.done: $(flow_stamps)/eco.digest $(flow_stamps)/finish.done
-	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
-	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=7_eco_route
-	$(FLOW_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco_detail.tcl) RUN_LOG_NAME_STEM=7_eco_detail
-	$(FLOW_ORFS_LATE) do-6_report
-	$(FLOW_ORFS_LATE) do-gds
+	$(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
+	$(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=7_eco_route
+	$(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco_detail.tcl) RUN_LOG_NAME_STEM=7_eco_detail
+	$(FLOW_ORFS_ROUTE) do-6_report
+	$(FLOW_ORFS_ROUTE) do-gds
 	touch $@
 
 $(flow_stamps)/finish.done: $(flow_stamps)/finish.digest
-	$(FLOW_ORFS_LATE) clean_finish
-	$(FLOW_ORFS_LATE) do-finish
-	$(FLOW_ORFS_LATE) do-gds
+	$(FLOW_ORFS_ROUTE) clean_finish
+	$(FLOW_ORFS_ROUTE) do-finish
+	$(FLOW_ORFS_ROUTE) do-gds
 	cp $(flow_results)/6_final.odb $(flow_results)/6_final_routed.odb
 	cp $(flow_results)/6_final.sdc $(flow_results)/6_final_routed.sdc
 	touch $@
