@@ -2826,6 +2826,14 @@ module mtp_tb;
     req_gap_percent = 0;
     rwd_gap_percent = 0;
     beat_gap_percent = 0;
+
+    // Wait until each port offers the item that it loaded under the random gaps. A lead or beat
+    // gap left over from the traffic above can keep valid low for up to eight cycles, past the
+    // edge at which rst_n falls.
+    do @(negedge clk);
+    while ((req_loaded && m2s_req_valid !== 1'b1) || (rwd_loaded && m2s_rwd_valid !== 1'b1));
+
+    // Queue more than the ports can take in the three edges before the reset
     for (int index = 0; index < 6; index++) begin
       send(make_read(line_address(0, 1'(index), 5'd1, 2, 5'(index)), MEM_RD));
       send(make_write(line_address(0, 1'(index), 5'd2, 2, 5'(index)), MEM_WR, '1, 2'b00));
@@ -2836,7 +2844,8 @@ module mtp_tb;
         core_reset(40, "core reset");
       end
       begin
-        #(period_ns * 0.45);
+        // Sample on the fall itself, because core_reset first waits for an edge
+        @(negedge rst_n);
         $display("  link valids at the reset: Req %b, RwD %b", m2s_req_valid, m2s_rwd_valid);
         if (m2s_req_valid !== 1'b1 || m2s_rwd_valid !== 1'b1) fail("the bench did not hold valid high into the core reset");
       end
