@@ -71,6 +71,14 @@ One run failed, ``test=resets,seed=12``, with ``the bench did not hold valid hig
 reset``. The bench before this change fails that seed in the same way, so the scenario's set-up
 misses with that seed, and the new check is not involved. The seed is not one that the bench runs.
 
+A later change to the testbench (commit 88e8b94) found the cause. The check read both valids one cycle before the reset, because the
+core reset task waits for an edge before it drops rst_n, and with seed 12 the RwD port was still
+counting down a gap left from the random traffic. Both valids were high when rst_n fell. The check
+now samples at the fall, and ``test=resets`` passes seeds 1 to 30. Seeds 101, 142, 258 and 276
+still fail later in the same run ("a link ready, response valid, command valid or read-return
+ready is high in core reset"), on the bench both before and after that change: their AHB-timed
+reset falls in the same picosecond as a core clock edge, a race in the testbench that is open.
+
 Failing demonstration
 ---------------------
 
