@@ -12,15 +12,12 @@ PD_CH1 region with channel 1 and its macros, the keep-out beside its regfile, an
 at the east edge (picture from `flow/layout_image.tcl`, scaled down; the routed one is
 doc/images/layout_final.png).
 
-The block is **not signed off**. `make signoff` from an empty build folder takes the packed RTL to a
-routed GDS with no routing violation (run `signoff_packed`), and, resumed on that build, through
-the ECO to a full `signoff` run (run `signoff_packed_eco`). After the ECO, setup and hold are met in
-every mode at every corner, and static drop, power, DRC, LVS, grid, gate-level simulation,
-equivalence and the rtl check pass. The clock tree has since changed (a branch of its own for the
-east strip, a buffer for each macro clock pin). `make signoff` on the same build has routed the new
-tree with no violation (run `signoff_tree`), and its clock slew now passes, but its ECO and full
-sign-off have not run yet. Port skew at SS and slew are open, each on the pending list
-(signoff/pending) with its figure. See [Status](#status).
+The block is **not signed off**. `make signoff` from an empty build folder takes the RTL through
+the ECO to a routed GDS with no routing violation and a full `signoff` run in 2 h 44 min of flow
+(run `signoff_rebuild`). After the ECO, hold is met in every mode at every corner, and static drop,
+power, DRC, LVS, grid, gate-level simulation, equivalence and the rtl check pass. Setup misses by
+37.8 ps at SS on 18 endpoints, and slew is over the limit on 51 pins at SS. Each open item is on the
+pending list (signoff/pending) with its figure. See [Status](#status).
 
 ## Targets and results
 
@@ -29,8 +26,8 @@ figures rest on the typical-only SRAM timing and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | met after the ECO: worst setup slack +9.5 ps at SS in `func` and `ch1off`; -70.3 ps on the finished database before it | `signoff_packed_eco`, `signoff_packed` |
-| Hold, SS and FF with OCV | 8 ps uncertainty | met after the ECO in every mode: worst +2.5 ps at FF; the `shift` removal at the reset synchronizers met (-42.8 ps before the ECO) | `signoff_packed_eco` |
+| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | missed after the ECO: -37.8 ps at SS in `func` and `ch1off`, 18 endpoints; -64.3 ps on the finished database before it; +9.5 ps with the earlier clock tree | `signoff_rebuild`, `signoff_packed_eco` |
+| Hold, SS and FF with OCV | 8 ps uncertainty | met after the ECO in every mode at both corners (flow's final report +0.01 ps at FF) | `signoff_rebuild` |
 | Fabric clock | 2.5 ns | worst setup slack 1,110 ps at SS in `func` | `signoff_clean` |
 | Clock tree | sign-off's port-register rule (55.6 ps), clock slew 60 ps at TT | clock slew 39.6 ps at TT, none over; port registers up to 69.9 ps early at SS (925 of 3344, the east strip), 46.4 ps at TT and 33.8 ps at FF; finished database before the ECO (102.9 ps and 89.8 ps late after the ECO of the earlier tree) | `signoff_tree_clocks`, `signoff_packed_eco` |
 | Throughput | at most 2.0 cycles per line | 1.371 cycles per line | bench `test=workload` |
@@ -67,22 +64,15 @@ model, the design review, the integration notes and the checks.
 
 ## Status
 
-The latest run is `signoff_tree` (runs/signoff_tree.rst): `make signoff` in the clone and build
-folder of run `signoff_packed_eco`, from the clock tree stage, whose inputs had changed. The tree,
-global route and repair, detailed route (2 h 57 min, no violation) and finishing ran, and the run was
-stopped at the start of the ECO. A sign-off of the clock checks on the finished database (run
-`signoff_tree_clocks`) found the clock slew met (39.6 ps against 60 ps at TT) and port skew met at TT
-and FF but 69.9 ps at SS, where the strip's new branch is early. The same run stopped in its
-netlist step, because the tree step names two kinds of clock net after their buffers; the ECO now
-renames those nets first (18 of them). The ECO, views, full sign-off and project checks of this tree
-are the next run, resumed on the same build.
+The latest run is `signoff_rebuild` (runs/signoff_rebuild.rst): `make signoff` from an empty
+build folder in a clean clone, with the route stage's detailed route and the ECO on 12 threads.
+Every figure through finishing equals run `signoff_tree`'s. The ECO's repair reached +20.8 ps on the
+old wires, and its route from guides left -37.8 ps at SS on a path from the ingress into the
+channel 1 queue's hit decode (18 endpoints, -302.8 ps in all). No pending row named that miss when
+the run started, so slack fails in its verdict. The rows are now in the pending list.
 
-The figures below the new tree's are from run `signoff_packed_eco` (runs/signoff_packed_eco.rst),
-`make signoff` resumed at the ECO on the build of run `signoff_packed`. It ended SIGNOFF FAIL with
-24 checks passing. Every timing item passed, so slack failed only on its five pending rows, written
-for the database before the ECO, which no miss matched. A second full `signoff` run with the
-corrected list on the same database (run `signoff_packed_eco_head`) had passed slack and every
-other check but routing when it was stopped, so it has no verdict.
+The figures of the earlier clock tree are from run `signoff_packed_eco`
+(runs/signoff_packed_eco.rst), where every timing item passed after the ECO.
 
 Closed:
 
