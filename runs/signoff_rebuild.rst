@@ -105,9 +105,35 @@ The path crosses from the always-on ingress into PD_CH1 and fans the queue's hit
 three buffers. The next ECO round, or a wider setup margin in the ECO's repair, has to take it; both
 need a routed database, which this build has.
 
-Not run or not ended
---------------------
+Verdict
+-------
 
-When this record was written the sign-off run had not ended (clocks, routing, sdc, constrained,
-exceptions, goals and record were still running), and the project's checks (``make -k checks``)
-had not started. The verdict and those figures are added when they end.
+The run of ``make signoff`` ended ``SIGNOFF FAIL mtp (not signed off): 24 passed; failed: slack,
+clocks; open: electrical, record``. Slack failed on the two setup misses, which had no row, and
+clocks failed only on its port skew row: port skew now passes after the ECO, so the row was stale
+("nothing fails under the pending row mtp:clocks:port_skew/*"). Clock slew and every other clock
+item passed. Static drop read 1.44% on ``VDD``, 2.36% on ``VDD_CH1`` and 2.40% on ``VSS``.
+
+The project's checks (``make -k checks``) then passed on the ECO database: xreset, scan shift,
+clamps, xprop, and the SLVT share (14.7%) and utilization (54.2%).
+
+With the pending list of commit 8999ee9 (setup rows added, port skew and record rows removed), a
+second full run, ``signoff run signoff/mtp.toml --record -j 8`` on the same build from a clean clone
+of that commit, ended::
+
+   SIGNOFF OPEN mtp (not signed off): 25 passed; open: slack, electrical; not applicable: lock,
+   frozen, antenna, rebuilt, levels, faults, record
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+Every miss is on the pending list with its figure, and runs/signoff.csv holds the figures of that
+run. That second run used the testbench of commit 88e8b94 for bench, coverage, mutants and gatesim,
+and all four passed.
+
+Tried and dropped
+-----------------
+
+A way to route only the ECO's changed nets, with every other net made special in a scratch
+session, was tried outside the repository on a test array of 8,048 cells. It left one short at a
+new hold buffer under an unchanged wire in every try, and its memory followed the design's size
+more than the count of routed nets (2.2 GB for 116 nets against 2.9 GB for all). With the ECO's
+route from guides at 64 minutes on 12 threads, it was not pursued.

@@ -36,7 +36,7 @@ figures rest on the typical-only SRAM timing and are estimates.
 | SLVT share | at most 32% | 14.5% of logic cells in the final database | `make vt-report`, `signoff_packed_eco` |
 | Utilization | 52% | 52% at the floorplan, 54.4% in the final database by `make vt-report` (taps counted) | `signoff_packed_eco` |
 | Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 1.37%, `VDD_CH1` 2.36%, `VSS` 2.397% (`VDD_CH1` and `VSS` at the byte-enable regfiles); passes, `VSS` by 0.003 points | `signoff_packed_eco` |
-| Routing | clean on M2 to M7 | 0 violations after the ECO's detailed route from guides (3 h 09 min); DRC deck clean, LVS passes with the two rails apart | `signoff_packed_eco` |
+| Routing | clean on M2 to M7 | 0 violations after the ECO's detailed route from guides (45 min on 12 threads); DRC deck clean, LVS passes with the two rails apart | `signoff_rebuild` |
 | Cells | about 50,000 planned | 106,150 placed, 119,989 final | `signoff_packed_eco` |
 | Bench coverage | 90% | 100% of lines, 99.8% of branches | bench |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `mutant_tests_signoff` |
@@ -69,7 +69,9 @@ build folder in a clean clone, with the route stage's detailed route and the ECO
 Every figure through finishing equals run `signoff_tree`'s. The ECO's repair reached +20.8 ps on the
 old wires, and its route from guides left -37.8 ps at SS on a path from the ingress into the
 channel 1 queue's hit decode (18 endpoints, -302.8 ps in all). No pending row named that miss when
-the run started, so slack fails in its verdict. The rows are now in the pending list.
+the run started, so slack fails in its verdict. With the rows in the pending list and the stale
+port skew row removed, a second full `signoff` run on the same build ended SIGNOFF OPEN, every miss
+pending, and wrote runs/signoff.csv (`--record`).
 
 The figures of the earlier clock tree are from run `signoff_packed_eco`
 (runs/signoff_packed_eco.rst), where every timing item passed after the ECO.
@@ -117,7 +119,7 @@ Open, in signoff/pending with their figures:
   mutant 16 since run `mutant_tests_signoff`. The other four read as unreachable from the ports,
   by a reading of the RTL that is not a proof (run record "Run: bench tests for the surviving
   mutants").
-- runs/signoff.csv is not recorded yet, since the ECO and full sign-off of the new tree have not
+- runs/signoff.csv is recorded from run `signoff_rebuild`.
   run.
 - The floorplan check that CI runs on the globally placed database has four pending rows: cells
   over the keep-out, and always-on cells in the region and on its rail, which the domain step moves
