@@ -108,22 +108,20 @@ Closed:
 
 Open, in signoff/pending with their figures:
 
-- Slew: 72 pins over the Liberty limit at SS (worst 494.5 ps), in the channel 1 read buffer, after
-  the ECO of run `signoff_packed_eco`. The ECO now repairs slew with a 20% margin; no routed run
-  has measured that yet.
-- Port skew: port registers up to 69.9 ps from the mean arrival at SS (925 of 3344), the east
-  strip early, on the finished database of run `signoff_tree`. The strip's branch was chosen on the
-  flow's estimate of the tree, which put the strip 8.3 ps early; its start or depth has to be chosen
-  on routed figures at both corners, which needs a new run from the clock tree.
+- Setup: -37.8 ps at SS in `func` and `ch1off` on 18 channel 1 queue endpoints after the ECO of
+  run `signoff_rebuild`. The ECO's route from guides lost 58.5 ps of its repair on that path.
+- Slew: 51 pins over the Liberty limit at SS (worst 381.9 ps), 47 at TT and 58 at FF, in the
+  channel 1 read buffer and command output, after the same ECO.
+- Port skew passes after that ECO, and its row is gone.
+- The resets run of the testbench fails with seeds 101, 142, 258 and 276 (not in the bench's set),
+  where its reset falls on a core clock edge, a race in the testbench.
 - Four mutants survive the mutants check, which passes its bars. `test=ch1_offline` catches
   mutant 16 since run `mutant_tests_signoff`. The other four read as unreachable from the ports,
   by a reading of the RTL that is not a proof (run record "Run: bench tests for the surviving
   mutants").
-- runs/signoff.csv is recorded from run `signoff_rebuild`.
-  run.
 - The floorplan check that CI runs on the globally placed database has four pending rows: cells
   over the keep-out, and always-on cells in the region and on its rail, which the domain step moves
   out before legalization.
-- The design has 106,150 cells after placement and 119,989 in the final database, about twice
+- The design has 106,150 cells after placement and 118,392 in the final database, about twice
   the planned 50,000.
 - `signoff` is the project's sign-off command and a required tool. Nothing is signed off.
