@@ -75,9 +75,9 @@ A later change to the testbench (commit 88e8b94) found the cause. The check read
 core reset task waits for an edge before it drops rst_n, and with seed 12 the RwD port was still
 counting down a gap left from the random traffic. Both valids were high when rst_n fell. The check
 now samples at the fall, and ``test=resets`` passes seeds 1 to 30. Seeds 101, 142, 258 and 276
-still fail later in the same run ("a link ready, response valid, command valid or read-return
-ready is high in core reset"), on the bench both before and after that change: their AHB-timed
-reset falls in the same picosecond as a core clock edge, a race in the testbench that is open.
+then still failed later in the same run, on the bench both before and after that change, because a
+reset timed from ``hclk`` fell on a core clock edge. The run record "Run: the core reset on a clock
+edge" gives the cause and the fix, after which ``test=resets`` passes seeds 1 to 30 and those four.
 
 Failing demonstration
 ---------------------

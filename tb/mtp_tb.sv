@@ -1228,6 +1228,20 @@ module mtp_tb;
     last_ch1_reset = ch1_reset;
   end
 
+  // Reset timing
+  realtime clk_rise_time = -1.0;
+  realtime reset_change_time = -1.0;
+
+  always @(posedge clk) begin : reset_timing
+    clk_rise_time = $realtime;
+    if (reset_change_time == $realtime) fail("rst_n changed on a clk edge, so the port checks race the design");
+  end
+
+  always @(rst_n) begin
+    reset_change_time = $realtime;
+    if (clk_rise_time == $realtime) fail("rst_n changed on a clk edge, so the port checks race the design");
+  end
+
   // A reset pulse between two edges still resets the core
   logic core_pulse;
 
@@ -1682,6 +1696,12 @@ module mtp_tb;
       begin
         repeat (edge_count) @(posedge hclk);
         #(fabric_period_ns * 0.04);
+
+        // Drop rst_n 0.4 of a clk period after the next clk edge, which is still within the same
+        // hclk period. An offset from hclk alone can land on a clk edge, where the port checks
+        // read rst_n low and the outputs from before the edge.
+        @(posedge clk);
+        #(period_ns * 0.4);
         rst_n = 1'b0;
         scoreboard_reset();
         reset_shadows();

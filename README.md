@@ -88,6 +88,9 @@ Closed:
   19 of 20, run `mutant_tests_signoff`) in CI. The bench before the wait limit also passed on the
   synthesized and the final netlist (sign-off's gatesim, 24 of 24 items); the present bench has not
   run on netlists.
+- The resets run of the testbench passes seeds 1 to 30 and 101, 142, 258 and 276. Its resets inside
+  an AHB write now fall between core clock edges, where those four seeds had put one on an edge
+  (run `bench_reset_race`).
 - Flow to GDS from an empty build folder: floorplan (core 264.06 x 203.04 um at 52%, die
   266.22 x 205.20 um, PD_CH1 region with an 11 um always-on strip east of it), both grids to M9
   with the bump array over the strip (13 `VDD`, 17 `VSS` and 5 `VDD_CH1` bumps) and M5 straps over
@@ -113,8 +116,6 @@ Open, in signoff/pending with their figures:
 - Slew: 51 pins over the Liberty limit at SS (worst 381.9 ps), 47 at TT and 58 at FF, in the
   channel 1 read buffer and command output, after the same ECO.
 - Port skew passes after that ECO, and its row is gone.
-- The resets run of the testbench fails with seeds 101, 142, 258 and 276 (not in the bench's set),
-  where its reset falls on a core clock edge, a race in the testbench.
 - Four mutants survive the mutants check, which passes its bars. `test=ch1_offline` catches
   mutant 16 since run `mutant_tests_signoff`. The other four read as unreachable from the ports,
   by a reading of the RTL that is not a proof (run record "Run: bench tests for the surviving
