@@ -175,24 +175,23 @@ Check              Bad input                                                   E
 Last run
 --------
 
-``make -k checks`` ran as the last step of run ``signoff_packed_eco`` on its final database after
-the ECO (``6_final.odb``, routed, 119,999 cells as the checks count them; runs/signoff_packed_eco.rst),
-with the packed register arrays of commit bd9ebcf and the flow of commit 2e81e56.
+``make -k checks`` ran as the last step of run ``signoff_make_clean`` (``make signoff`` in a clean
+checkout of commit ffb02e5) on its final database after the ECO (``6_final.odb``, 118,392 cells;
+runs/signoff_make_clean.rst).
 
 ===================  ==================================================================  =========
 Check                Figures                                                             Result
 ===================  ==================================================================  =========
 ``xreset``           4,346 samples over 400 cycles, 0 unknown; ``ch1_reset`` fell at     pass
                      58 ns (RTL)
-``scan-sim``         8 chains of 2,555 to 2,556, 2,109 and 78 flops through 119,999      pass
-                     cells; every compared bit right
-``clamp-check``      30,825 cells in the switched domain; 609 nets leave it through      pass
+``scan-sim``         8 chains of 2,555 to 2,556, 2,109 and 78 flops; every compared      pass
+                     bit right
+``clamp-check``      30,727 cells in the switched domain; 609 nets leave it through      pass
                      609 clamps
-``xprop``            31,359 nets forced unknown at 427 ns; all 180 requests answered,    pass
+``xprop``            31,270 nets forced unknown at 427 ns; all 180 requests answered,    pass
                      94 on channel 0 after the loss; 54 unknown events in both runs,
                      0 caused by the forcing
-``vt-report``        14.5% SLVT of the logic cells, utilization 54.4%                    pass
-``checks-selftest``  each of the 5 checks fails on its bad input in tests/cases          pass
+``vt-report``        14.7% SLVT of the logic cells, utilization 54.2%                    pass
 ===================  ==================================================================  =========
 
 ``checks-selftest`` is from run ``signoff_packed``, on the finished database before the ECO; it was

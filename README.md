@@ -12,9 +12,10 @@ PD_CH1 region with channel 1 and its macros, the keep-out beside its regfile, an
 at the east edge (picture from `flow/layout_image.tcl`, scaled down; the routed one is
 doc/images/layout_final.png).
 
-The block is **not signed off**. `make signoff` from an empty build folder takes the RTL through
-the ECO to a routed GDS with no routing violation and a full `signoff` run in 2 h 44 min of flow
-(run `signoff_rebuild`). After the ECO, hold is met in every mode at every corner, and static drop,
+The block is **not signed off**. `make signoff` in a clean checkout with an empty build folder takes
+the RTL through the ECO to a routed GDS with no routing violation, the views, a full `signoff` run
+and the project's checks (run `signoff_make_clean`, 3 h 49 min of flow on a 15-core machine; its
+verdict is SIGNOFF OPEN). After the ECO, hold is met in every mode at every corner, and static drop,
 power, DRC, LVS, grid, gate-level simulation, equivalence and the rtl check pass. Setup misses by
 37.8 ps at SS on 18 endpoints, and slew is over the limit on 51 pins at SS. Each open item is on the
 pending list (signoff/pending) with its figure. See [Status](#status).
@@ -26,21 +27,21 @@ figures rest on the typical-only SRAM timing and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | missed after the ECO: -37.8 ps at SS in `func` and `ch1off`, 18 endpoints; -64.3 ps on the finished database before it; +9.5 ps with the earlier clock tree | `signoff_rebuild`, `signoff_packed_eco` |
-| Hold, SS and FF with OCV | 8 ps uncertainty | met after the ECO in every mode at both corners (flow's final report +0.01 ps at FF) | `signoff_rebuild` |
+| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | missed after the ECO: -37.8 ps at SS in `func` and `ch1off`, 18 endpoints; -64.3 ps on the finished database before it; +9.5 ps with the earlier clock tree | `signoff_make_clean`, `signoff_packed_eco` |
+| Hold, SS and FF with OCV | 8 ps uncertainty | met after the ECO in every mode at both corners (flow's final report +0.01 ps at FF) | `signoff_make_clean` |
 | Fabric clock | 2.5 ns | worst setup slack 1,110 ps at SS in `func` | `signoff_clean` |
-| Clock tree | sign-off's port-register rule (55.6 ps), clock slew 60 ps at TT | clock slew 39.6 ps at TT, none over; port registers up to 69.9 ps early at SS (925 of 3344, the east strip), 46.4 ps at TT and 33.8 ps at FF; finished database before the ECO (102.9 ps and 89.8 ps late after the ECO of the earlier tree) | `signoff_tree_clocks`, `signoff_packed_eco` |
+| Clock tree | sign-off's port-register rule (55.6 ps), clock slew 60 ps at TT | after the ECO: clock slew 41.2 ps at TT, none over; port registers within the rule, worst 55.3 ps; clock latency 389 ps at SS (69.9 ps early at SS on the finished database before the ECO) | `signoff_make_clean`, `signoff_tree_clocks` |
 | Throughput | at most 2.0 cycles per line | 1.371 cycles per line | bench `test=workload` |
 | Throughput with repeated lines | reported | 2.166 cycles per line | bench `test=workload` |
 | Request to DRAM command | at most 7 cycles | 6 cycles | bench `test=latency` |
-| SLVT share | at most 32% | 14.5% of logic cells in the final database | `make vt-report`, `signoff_packed_eco` |
-| Utilization | 52% | 52% at the floorplan, 54.4% in the final database by `make vt-report` (taps counted) | `signoff_packed_eco` |
-| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 1.37%, `VDD_CH1` 2.36%, `VSS` 2.397% (`VDD_CH1` and `VSS` at the byte-enable regfiles); passes, `VSS` by 0.003 points | `signoff_packed_eco` |
-| Routing | clean on M2 to M7 | 0 violations after the ECO's detailed route from guides (45 min on 12 threads); DRC deck clean, LVS passes with the two rails apart | `signoff_rebuild` |
-| Cells | about 50,000 planned | 106,150 placed, 119,989 final | `signoff_packed_eco` |
+| SLVT share | at most 32% | 14.7% of logic cells in the final database | `make vt-report`, `signoff_make_clean` |
+| Utilization | 52% | 52% at the floorplan, 54.2% in the final database by `make vt-report` (taps counted) | `signoff_make_clean` |
+| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 1.44%, `VDD_CH1` 2.36%, `VSS` 2.397% (`VDD_CH1` and `VSS` at the byte-enable regfiles); passes, `VSS` by 0.003 points | `signoff_make_clean` |
+| Routing | clean on M2 to M7 | 0 violations after the ECO's detailed route from guides (68 min on 12 threads); DRC deck clean, LVS passes with the two rails apart | `signoff_make_clean` |
+| Cells | about 50,000 planned | 106,150 placed, 118,392 final | `signoff_make_clean` |
 | Bench coverage | 90% | 100% of lines, 99.8% of branches | bench |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `mutant_tests_signoff` |
-| CI time | about 20 minutes | 25 minutes on a clean clone (commit ff410a9); 39 minutes beside a flow run at four threads (commit d06ce12) | `.ci/run` |
+| CI time | about 20 minutes | 19 min 41 s on a clean clone with an empty HOME, beside a flow run at four threads (commit ffb02e5) | `.ci/run` |
 
 ## Using it
 
@@ -57,21 +58,20 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3. `make help` li
 | `make checks` | the project's own netlist checks (doc/checks.rst) |
 | `make pick-equiv` | the proof that the rewritten channel pick equals its earlier form |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC by mode, UPF and the IR maps, into build/views |
-| `make signoff` | every stage to GDS with the ECO, the views, the full `signoff` run and the project's checks (hours) |
+| `make signoff` | every stage to GDS with the ECO, the views, the full `signoff` run and the project's checks (about 5 hours on 15 cores) |
 
 The documents are in doc/: the specification, the interface, the microarchitecture, the protocol
 model, the design review, the integration notes and the checks.
 
 ## Status
 
-The latest run is `signoff_rebuild` (runs/signoff_rebuild.rst): `make signoff` from an empty
-build folder in a clean clone, with the route stage's detailed route and the ECO on 12 threads.
-Every figure through finishing equals run `signoff_tree`'s. The ECO's repair reached +20.8 ps on the
-old wires, and its route from guides left -37.8 ps at SS on a path from the ingress into the
-channel 1 queue's hit decode (18 endpoints, -302.8 ps in all). No pending row named that miss when
-the run started, so slack fails in its verdict. With the rows in the pending list and the stale
-port skew row removed, a second full `signoff` run on the same build ended SIGNOFF OPEN, every miss
-pending, and wrote runs/signoff.csv (`--record`).
+The latest run is `signoff_make_clean` (runs/signoff_make_clean.rst): one untouched `make signoff`
+in a fresh clone of commit ffb02e5 with an empty build folder, on a new machine. Every flow figure
+equals run `signoff_rebuild`'s, the ECO's final database too, so the flow repeats across machines at
+its fixed thread counts. The ECO's repair reached +20.8 ps on the old wires, and its route from
+guides left -37.8 ps at SS on a path from the ingress into the channel 1 queue's hit decode (18
+endpoints, -302.8 ps in all). The `signoff` run ended SIGNOFF OPEN, with every miss on the pending
+list, and the project's checks passed.
 
 The figures of the earlier clock tree are from run `signoff_packed_eco`
 (runs/signoff_packed_eco.rst), where every timing item passed after the ECO.
@@ -86,8 +86,8 @@ Closed:
   bd9ebcf, runs/synth_packed_arrays.rst). The layout figures here are of that RTL.
 - Testbench: 12 runs pass, every accepted request held to 227 counted cycles from acceptance to answer (run `bench_wait_limit`), with coverage (100% of lines, 99.8% of branches) and mutants (27 of 30,
   19 of 20, run `mutant_tests_signoff`) in CI. The bench before the wait limit also passed on the
-  synthesized and the final netlist (sign-off's gatesim, 24 of 24 items); the present bench has not
-  run on netlists.
+  synthesized and the final netlist (sign-off's gatesim, 24 of 24 items), and so did the present
+  bench on the netlists of run `signoff_make_clean` (`--only gatesim`).
 - The resets run of the testbench passes seeds 1 to 30 and 101, 142, 258 and 276. Its resets inside
   an AHB write now fall between core clock edges, where those four seeds had put one on an edge
   (run `bench_reset_race`).
@@ -98,21 +98,21 @@ Closed:
   the region, the clock tree with the channel 1 tree in its domain (doc/specification.rst, Clock
   tree), repair on global routes, routing on M2 to M7 with no violation, fill, GDS, and the ECO
   on the routed database (flow/eco.tcl, eco_route.tcl and eco_detail.tcl): repair on the extracted
-  wires, global route of the 948 changed nets, detailed route from guides with no violation.
-- Timing in `func`, `ch1off` and `shift` at SS, TT and FF after the ECO: setup +9.5 ps at SS,
-  hold +2.5 ps at FF, the `shift` removal at the reset synchronizers met.
-- Static drop under 2.4% on all three nets (`VDD` 1.37%, `VDD_CH1` 2.36%, `VSS` 2.397%), after
+  wires, global route of the 1,310 changed nets, detailed route from guides with no violation.
+- Hold in `func`, `ch1off` and `shift` at SS and FF after the ECO, the `shift` removal at the
+  reset synchronizers included, and setup everywhere but the miss below (run `signoff_make_clean`).
+- Static drop under 2.4% on all three nets (`VDD` 1.44%, `VDD_CH1` 2.36%, `VSS` 2.397%), after
   the supply changes of runs/ir_grid_trial.rst; the drop maps are doc/images `ir_vdd.png` and `ir_vdd_ch1.png`.
 - Views (`make views`): GDS, LEF, Liberty at SS and FF in sessions of their own, netlist, SPEF, SDC by
   mode, UPF and both drop maps.
 - The project's own checks pass on the final database after the ECO: reset state, scan shift
-  through all 8 chains, clamps (609 nets), X-propagation after a rail loss, SLVT share (14.5%) and
-  utilization (54.4%); each fails on its bad input (doc/checks.rst).
+  through all 8 chains, clamps (609 nets), X-propagation after a rail loss, SLVT share (14.7%) and
+  utilization (54.2%); each fails on its bad input (doc/checks.rst).
 
 Open, in signoff/pending with their figures:
 
 - Setup: -37.8 ps at SS in `func` and `ch1off` on 18 channel 1 queue endpoints after the ECO of
-  run `signoff_rebuild`. The ECO's route from guides lost 58.5 ps of its repair on that path.
+  runs `signoff_rebuild` and `signoff_make_clean`. The ECO's route from guides lost 58.5 ps of its repair on that path.
 - Slew: 51 pins over the Liberty limit at SS (worst 381.9 ps), 47 at TT and 58 at FF, in the
   channel 1 read buffer and command output, after the same ECO.
 - Port skew passes after that ECO, and its row is gone.
