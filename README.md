@@ -116,6 +116,10 @@ Open, in signoff/pending with their figures:
 - Slew: 51 pins over the Liberty limit at SS (worst 381.9 ps), 47 at TT and 58 at FF, in the
   channel 1 read buffer and command output, after the same ECO.
 - Port skew passes after that ECO, and its row is gone.
+- A second ECO round on the routed ECO database (run `eco_second_round`, a trial) changed 79 nets
+  and estimated +21.1 ps, but its route from guides left -100.2 ps in channel 0, where launch and
+  capture clocks came 71 ps apart. The routing sessions lay the clock tree's wires again, which is
+  the likely cause of both rounds' losses. The next ECO has to keep the clock wires as routed.
 - Four mutants survive the mutants check, which passes its bars. `test=ch1_offline` catches
   mutant 16 since run `mutant_tests_signoff`. The other four read as unreachable from the ports,
   by a reading of the RTL that is not a proof (run record "Run: bench tests for the surviving
