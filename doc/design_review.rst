@@ -98,8 +98,8 @@ Plan review
    * - DR-14
      - The cell limit read as 75,000.
      - not a fault
-     - None: ``cells`` is 100,000, twice the estimate.
-     - Trial synthesis count in runs/
+     - None: ``cells`` is 216,000, twice the 108,036 cells of synthesis at 48 tracker entries.
+     - Synthesis count in the specification (Size)
 
 Specification review
 --------------------

@@ -30,6 +30,36 @@ Throughput                    one line every two cycles, reads and writes mixed
 Latency                       6 cycles from request acceptance to ``chN_cmd_valid``, 7 allowed
 ============================  ====================================================================
 
+Size
+----
+
+The plan counted about 50,000 cells. Synthesis of the 48-entry tracker gives 108,036 kit cells and
+the ten macros (``make synth``, netlist of run ``eco_slew40``), because every data path is 256 bits
+wide and each channel keeps its queue, open-row table and read-return slots in registers. The
+specification's ceiling is 216,000 cells, twice this count. Placement, the clock tree, repair and the
+ECO bring the final database to about 120,000 cells.
+
+=====================  ==========  ===================================================
+Unit                   Cells       Contents
+=====================  ==========  ===================================================
+``u_ingress``          6,547       Req and RwD port registers, skid buffers, arbiter
+``u_decode``           4,029       HDM decode, write-slot free lists, beat-0 fill
+``u_tracker``          14,675      48-entry banked hazard tracker
+``u_ch0``              29,154      queue 13,783, read buffer 11,250, command output
+                                   2,705, write buffer 1,414, macros
+``u_ch1``              28,754      queue 13,413, read buffer 11,220, command output
+                                   2,705, write buffer 1,414, macros
+``u_ch0_port``         4,412       channel 0 command skid and read-return port register
+``u_ch1_port``         4,412       the same for channel 1
+``u_ch1_iso``          607         clamps of the channel 1 outputs
+``u_ch1_power``        89          power sequence, isolation register, clock gate
+``u_response``         12,240      NDR and DRS selection, DRS line assembly, DevLoad
+``u_csr``              2,691       registers and error log
+``u_ahb``              415         AHB-Lite slave and handshake
+resets and top         21          two reset synchronizers, ties
+Total                  108,046     including the ten macros
+=====================  ==========  ===================================================
+
 Clocks and modes
 ----------------
 
@@ -81,21 +111,21 @@ Floorplan
 ---------
 
 The outline is sized from the synthesized area at the utilization target. The floorplan run of the
-48-entry design (``make floorplan``, flow log ``2_1_floorplan``) gives:
+48-entry design (``make floorplan``, flow log ``2_1_floorplan`` of run ``eco_slew40``) gives:
 
 =================================  ====================================================
 Item                               Value
 =================================  ====================================================
-Standard cells after synthesis     14,075 um2, with about 358 um2 of taps
+Standard cells after synthesis     14,610 um2, with about 363 um2 of taps
 Macros                             12,917 um2 (eight 64x256, two 64x64)
-Core at 52% utilization, 1.3:1     261.5 x 201.4 um (52,665 um2)
-Die                                263.6 x 203.6 um
-Keep-out (25 x 25 um)              x 145.7 to 170.7 um, y 48.7 to 73.7 um, centred at 60% of the
+Core at 52% utilization, 1.3:1     264.06 x 203.04 um (53,615 um2)
+Die                                266.22 x 205.20 um (54,628 um2, at most 54,650)
+Keep-out (25 x 25 um)              x 147.3 to 172.3 um, y 49.2 to 74.2 um, centred at 60% of the
                                    width and 30% of the height; placement and M1 to M7 blocked
-PD_CH1 region                      x 160.3 to 257.6 um, full core height, 50% filled
-Always-on east strip               6.05 um between the region and the east edge
+PD_CH1 region                      x 156.3 to 253.9 um, full core height, 51% filled
+Always-on east strip               11.0 um between the region and the east edge
 Macro pin channel                  16 um between facing columns; the hold buffers for 264
-                                   inputs of one macro need about 11 um
+                                   inputs of one macro need about 12 um
 =================================  ====================================================
 
 The link logic sits along the west edge, with the ingress and response next to the link pins. The

@@ -472,3 +472,186 @@ proc mtp::feed_strip_clock {} {
     [llength $leaves] [dict size $bands] [$best getName] $best_gap $removed]
   return [llength $leaves]
 }
+
+# Clock pins of the registers that a core-clock port reaches through logic alone, as sign-off finds them
+# Sign-off counts a register whose data pin a timed path from an input port reaches, and every
+# startpoint in the fan-in of an output with an output delay, in the functional mode, where test_mode
+# and scan_en are held low. The flow leaves both free, so they are held low here for the search.
+proc mtp::port_register_pins {} {
+  set test_pins [get_ports {test_mode scan_en}]
+  set_case_analysis 0 $test_pins
+  set inputs {}
+  foreach port [get_ports *] {
+    set pin [sta::get_port_pin $port]
+    if {[sta::pin_direction $pin] eq "input" && ![sta::is_clock_src $pin]} {
+      lappend inputs $pin
+    }
+  }
+  set found [dict create]
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000 -from $inputs] {
+    if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
+      dict set found [[$end target_clk_path] pin] 1
+    }
+  }
+  set outputs {}
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000] {
+    if {[$end is_output_delay] && ![sta::is_clock [$end pin]]} {
+      lappend outputs [$end pin]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    dict set found $pin 1
+  }
+  unset_case_analysis $test_pins
+  return [dict keys $found]
+}
+
+# Clock arrival at each register on clk, less the mean over all of them, in ps, for each corner
+proc mtp::clock_deviations {} {
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set deviations [dict create]
+  foreach scene [sta::scenes] {
+    set sum 0.0
+    dict for {pin corners} $arrivals {
+      set sum [expr {$sum + [dict get $corners $scene]}]
+    }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    dict for {pin corners} $arrivals {
+      dict set deviations [get_full_name $pin] $scene [expr {([dict get $corners $scene] - $mean) * 1e12}]
+    }
+  }
+  return $deviations
+}
+
+# Port registers whose clock lies more than the window from the mean at any corner, by leaf net
+proc mtp::port_leaves_out {port_pins early_window late_window} {
+  set deviations [mtp::clock_deviations]
+  set leaves [dict create]
+  set worst 0.0
+  foreach pin $port_pins {
+    set name [get_full_name $pin]
+    if {![dict exists $deviations $name]} {
+      continue
+    }
+    dict for {scene deviation} [dict get $deviations $name] {
+      if {abs($deviation) > abs($worst)} {
+        set worst $deviation
+      }
+      if {$deviation >= -$early_window && $deviation <= $late_window} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set side [expr {$deviation > 0 ? "late" : "early"}]
+      if {![dict exists $leaves $net] || abs($deviation) > abs([lindex [dict get $leaves $net] 1])} {
+        dict set leaves $net [list $side $deviation $scene $name]
+      }
+    }
+  }
+  return [list $worst $leaves]
+}
+
+# Bring the core clock at the port registers to within the window of the mean at both corners
+# Sign-off holds every port register within 5% of the period of the mean arrival over all registers
+# (55.55 ps). The tree builder balances the whole tree, so the port registers near the root (channel 0's
+# read-return port) came out 54 ps early at SS, and a few deep in channel 1's gated tree 58 ps late, on
+# the routed database of run eco_slew40. A leaf whose port registers are early gets a buffer in front
+# of its leaf buffer; one whose port registers are late has its leaf buffer fed from one level up.
+proc mtp::balance_port_leaves {early_window late_window rounds update} {
+  set block [mtp::block]
+  set delay_master [[ord::get_db] findMaster [mtp::setting MTP_PORT_CLOCK_BUFFER]]
+  set region [mtp::region]
+  set group [$block findGroup $mtp::region_name]
+  set port_pins [mtp::port_register_pins]
+  set changed {}
+  set done [dict create]
+  set delayed [dict create]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [mtp::port_leaves_out $port_pins $early_window $late_window] worst leaves
+    utl::info FLW 1030 [format "Port registers, round %d: %d leaf nets outside %+.1f to %+.1f ps of the mean, worst %+.1f ps" \
+      $round [dict size $leaves] -$early_window $late_window $worst]
+    set count 0
+    dict for {net found} $leaves {
+      lassign $found side deviation scene pin_name
+      set leaf_name [$net getName]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [dict exists $done $leaf_name]} {
+        continue
+      }
+      set leaf_buffer [$driver getInst]
+      set input [$leaf_buffer findITerm A]
+      if {![regexp {^BUF} [[$leaf_buffer getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+        utl::warn FLW 1031 "$leaf_name ($pin_name $side by [format %+.1f $deviation] ps at $scene) has no leaf buffer to move."
+        dict set done $leaf_name 1
+        continue
+      }
+      set feed [$input getNet]
+      if {$side eq "late" && [dict exists $delayed $leaf_name]} {
+        utl::warn FLW 1036 "$leaf_name ($pin_name) is late by [format %+.1f $deviation] ps at $scene after its delay buffer."
+        dict set done $leaf_name 1
+        continue
+      }
+      if {$side eq "early"} {
+        set name "mtp_port_clock_delay_[incr ::mtp::port_clock_count]"
+        while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+          set name "mtp_port_clock_delay_[incr ::mtp::port_clock_count]"
+        }
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        set delay_net [odb::dbNet_create $block ${name}_net]
+        $delay_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $delay_net
+        $input disconnect
+        $input connect $delay_net
+        lassign [$leaf_buffer getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        if {[$leaf_buffer getRegion] eq $region} {
+          $region addInst $buffer
+          $group addInst $buffer
+        }
+        lappend changed $feed $delay_net
+        incr added
+        dict set delayed $leaf_name 1
+        utl::info FLW 1032 [format "%s: %s %+.1f ps at %s, delayed by %s" $leaf_name $pin_name $deviation $scene $name]
+      } else {
+        set feeder [$feed getFirstOutput]
+        set upper "NULL"
+        if {$feeder ne "NULL" && [regexp {^BUF} [[[$feeder getInst] getMaster] getName]]} {
+          set upper [[[$feeder getInst] findITerm A] getNet]
+        }
+        if {$upper eq "NULL"} {
+          utl::warn FLW 1033 "$leaf_name ($pin_name late by [format %+.1f $deviation] ps at $scene) has no buffer above it to skip."
+          dict set done $leaf_name 1
+          continue
+        }
+        $input disconnect
+        $input connect $upper
+        lappend changed $upper
+
+        # Remove the skipped buffer if it drives nothing now
+        if {[llength [lindex [mtp::clock_loads $feed] 0]] + [llength [lindex [mtp::clock_loads $feed] 1]] == 0} {
+          set skipped [$feeder getInst]
+          [$skipped findITerm A] disconnect
+          $feeder disconnect
+          odb::dbInst_destroy $skipped
+          odb::dbNet_destroy $feed
+        } else {
+          lappend changed $feed
+        }
+        dict set done $leaf_name 1
+        utl::info FLW 1034 [format "%s: %s %+.1f ps at %s, fed from %s" $leaf_name $pin_name $deviation $scene [$upper getName]]
+      }
+      incr count
+    }
+    if {$count == 0} {
+      break
+    }
+    lappend ::mtp::port_clock_nets {*}$changed
+    {*}$update $changed
+  }
+  lassign [mtp::port_leaves_out $port_pins $early_window $late_window] worst leaves
+  utl::info FLW 1035 [format "Port registers: %d leaf nets outside %+.1f to %+.1f ps of the mean, worst %+.1f ps, %d new delay buffers" \
+    [dict size $leaves] -$early_window $late_window $worst $added]
+  return [dict size $leaves]
+}

@@ -12,6 +12,14 @@ export MTP_STRIP_CLOCK_BAND = 40
 # Each macro clock pin (25 fF) gets a buffer of its own beside it, at the level of the nearest leaf buffer
 export MTP_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
+# Port registers: the leaves of any that lie outside this window of the mean clock arrival at SS or FF
+# after the tree, early and late side in ps, are moved (flow/clocks.tcl). Sign-off's rule is 55.55 ps
+# and the window keeps 5 ps inside it. From the tree's estimate to the routed and extracted database of
+# run eco_slew40, a port register's distance from the mean changed by -23.5 to +11.2 ps (1st and 99th
+# percentiles at SS, run port_skew_probe), so the window is 50.5 less those: 26 early, 39 late.
+export MTP_PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export MTP_PORT_SKEW_WINDOW = 26 39
+
 # Port budgets follow the tree: the SDC is sourced again after it, then timing is repaired
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MTP_FLOW)/cts_pre.tcl

@@ -14,6 +14,12 @@ source [mtp::setting MTP_SDC]
 mtp::clock_wire_model
 estimate_parasitics -placement
 mtp::feed_strip_clock
+
+# Move the leaves of port registers that lie too far from the mean clock arrival
+proc mtp::estimate_all {nets} {
+  estimate_parasitics -placement
+}
+mtp::balance_port_leaves {*}[mtp::setting MTP_PORT_SKEW_WINDOW] 4 mtp::estimate_all
 source [mtp::setting MTP_SDC]
 mtp::report_tree [file join $reports mtp_cts_tree.rpt]
 utl::info FLW 948 [format "Before repair: setup WNS %.1f ps, hold WNS %.1f ps" \

@@ -102,6 +102,16 @@ proc mtp::delay_reset_pins {} {
   }
 }
 
+# Move the leaves of port registers that the routed tree put too far from the mean clock arrival
+# Once only and without a new estimate: the moved nets are routed again below, and the threshold-
+# voltage stage's extraction times them.
+source $::env(MTP_FLOW)/clocks.tcl
+source /opt/signoff/sdc.tcl
+set ::mtp::port_clock_nets {}
+proc mtp::keep_extraction {nets} {
+}
+mtp::balance_port_leaves {*}[mtp::setting MTP_ECO_PORT_SKEW_WINDOW] 1 mtp::keep_extraction
+
 # Record every cell, so that the nets of new, moved and resized cells can be found afterwards
 set cells [dict create]
 foreach inst [$block getInsts] {
@@ -156,6 +166,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::mtp::port_clock_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

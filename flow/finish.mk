@@ -35,3 +35,9 @@ export MTP_ECO_SETUP_MARGIN = 20
 # cell swap mends it. A miss of 367 ps after a 20% margin means a routed slew at least 1.43 times
 # the repair's estimate, so the margin is 40%.
 export MTP_ECO_SLEW_MARGIN = 40
+
+# ECO: port registers further than this from the mean clock arrival at SS or FF on the extracted
+# routed database get their leaves moved once more, early and late side in ps. The ECO's route moved
+# these registers by about 3 ps (run eco_slew40), so 44 ps keeps them inside 50.5 ps, 5 ps within
+# sign-off's rule.
+export MTP_ECO_PORT_SKEW_WINDOW = 44 44

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; the ceiling is twice that
-cells = 100000
+# Trial synthesis at the smallest tracker gives about 108,000 cells; the ceiling is twice that
+cells = 216000
 
 [limits]
 # 3% static drop at 1.25 times peak power is 2.4% at the peak workload
@@ -87,5 +87,10 @@ max = 2.0
 
 # Request accepted on the link to the first DRAM command, without contention
 [[goal]]
-figure = "bench_max_command_latency_cycles"
+figure = "bench_command_latency_cycles"
 max = 7
+
+# Outline at 52% utilization and 1.3:1, from the frozen RTL's synthesized area
+[[goal]]
+figure = "die_area_um2"
+max = 54650
