@@ -31,6 +31,6 @@ ci-function: vectors
 	$(MAKE) bench-ci
 
 ci-flow:
-	$(MAKE) place-global
-	$(MAKE) -j2 check-floorplan early FLOORPLAN_DATABASE=build/flow/results/asap7/mtp/base/3_3_place_gp.odb \
-	  EARLY_DATABASE=build/flow/results/asap7/mtp/base/3_3_place_gp.odb
+	$(MAKE) place-legal
+	$(MAKE) -j2 check-floorplan early FLOORPLAN_DATABASE=$(flow_results)/3_3_place_legal.odb \
+	  EARLY_DATABASE=$(flow_results)/3_3_place_legal.odb

@@ -87,6 +87,14 @@ $(flow_stamps)/place_global.done: $(flow_stamps)/place.digest
 	$(FLOW_ORFS) do-3_3_place_gp
 	touch $@
 
+# Global placement legalized after the domain step, without timing repair: what CI checks
+.PHONY: place-legal
+place-legal: $(flow_stamps)/place_legal.done
+
+$(flow_stamps)/place_legal.done: $(flow_stamps)/place_global.done flow/place_legal.tcl
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/place_legal.tcl) RUN_LOG_NAME_STEM=3_3_place_legal
+	touch $@
+
 # Placement, then timing repair with ideal clocks; the repaired database is the placed one
 $(flow_stamps)/place.done: $(flow_stamps)/place.digest
 	$(FLOW_ORFS) clean_place
