@@ -152,6 +152,35 @@ share must not exceed 32% (``CHECKS_SLVT_LIMIT``). Utilization is the area of lo
 macros over the core area, held to ``MTP_UTILIZATION`` and ``MTP_UTILIZATION_TOLERANCE`` of
 ``flow/floorplan.mk``, the same figures as the floorplan check.
 
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds a placed database to the settings of ``flow/config.mk``,
+``flow/floorplan.mk`` and ``flow/place.mk``: outline and utilization, the keep-out with its blockage
+and routing obstructions, pin edges, macro orientation, region PD_CH1 with its members and supply
+rails, the scan chains against ``scan_chains.txt``, and the top routing layer. ``make check-floorplan``
+(``mk/flow.mk``) runs it on ``3_place.odb``, or on the database that ``FLOORPLAN_DATABASE`` names. A
+failing item with a row ``check_floorplan.KEY`` in signoff/pending is printed but does not fail the
+run, and a row under which nothing fails is reported as stale.
+
+CI runs the check and ``signoff run --early`` on ``3_3_place_legal.odb``, which ``make place-legal``
+writes from the global placement with ``flow/place_legal.tcl`` in about a minute. The script runs the
+placement stage's domain step and legalization, connects the supplies, and fails on a supply pin that
+is open or on the wrong rail. It runs no resizing or timing repair. Note that the check fails on
+``3_3_place_gp.odb`` itself, because global placement puts cells over the keep-out and across the
+region edge and leaves its buffers out of the domain. The legalized database also puts every cell on
+a row, so the tap rule of ``--early`` judges all of them.
+
+``make check-floorplan-selftest`` applies each edit list ``tests/cases/floorplan_*.json`` to the
+database and passes only when the check then fails: a channel 1 queue flop clocked from ``hclk``
+fails the rules of chain 5, and a channel 0 macro turned to R180 fails the macro orientation.
+
+In run ``ci_floorplan`` (commit 8f85089) every item passed on ``3_3_place_legal.odb`` with 28,964
+cells in PD_CH1, none outside it, no always-on cell inside and none over the keep-out, and the self-test
+failed both cases. On ``3_3_place_gp.odb`` the same check failed on 20 cells over the keep-out, 2,875
+``u_ch1`` cells outside the region and 1,549 always-on cells inside it on the wrong rail
+(runs/ci_floorplan.rst).
+
 Self-test
 ---------
 

@@ -61,3 +61,4 @@ eco_clock_probe,2026-12-23,a2cdb44,"timing sessions on the databases before the 
 vt_first,2026-12-23,a2cdb44,"threshold-voltage ECO (flow/eco_vt.tcl, one session) on the ECO database of signoff_make_clean, final report, GDS, partial sign-off",20.6,0,1.7,0,0,15890,118392,"170 cells to SLVT (87 paths within 10 ps); sign-off slack PASS 66 of 66, slew 41/39/56 pins at SS/TT/FF; lvs FAIL: the session extracted before writing the database, which lost wires in the GDS; extraction moved to a session of its own (runs/vt_first.rst)"
 eco_slew40,2026-12-23,8b9a175,"make signoff on the build of signoff_make_clean from finishing: timing ECO with a 40% slew margin, threshold-voltage stage with its hold step, GDS, views, full sign-off and checks",10.2,0,1.9,0,0,16111,119640,"ECO repair 1,380 buffers in 935 nets for slew, 512 hold buffers, 3,656 changed nets, detailed route 61 min (peak 44.2 GB) clean; stage 179 swaps (setup -22.4 to +10.2 ps, hold -4.5 to +3.8 ps at FF); SIGNOFF FAIL: 26 passed, clocks failed on port skew 58.4 ps (2 of 3344 registers, no row), record on the setup figure; slew 18/20/26 pins on one net; lvs passes; checks pass, SLVT 14.8% (runs/eco_slew40.rst)"
 eco_slew40_record,2026-12-23,8315a70,"full sign-off with --record on the database of eco_slew40, port skew on the pending list",10.2,0,1.9,0,0,16111,119640,"SIGNOFF OPEN: 26 passed, clocks (port skew 58.4 ps) and electrical (slew 18/20/26 pins on one net) open on their rows; runs/signoff.csv rewritten (runs/eco_slew40.rst)"
+ci_floorplan,2026-12-23,8f85089,"global placement legalized after the domain step (make place-legal), floorplan check and signoff --early on it; .ci/run on a clean clone",,,,,,,105892,"floorplan check passes on 3_3_place_legal.odb (0 cells over the keep-out, 28964 in PD_CH1, 0 outside, 0 always-on inside) and fails 4 items on 3_3_place_gp.odb; legalization 62 s; --early taps judged on all 105892 cells (105241 on the global placement); CI 18 min 4 s (runs/ci_floorplan.rst)"

@@ -42,7 +42,7 @@ figures rest on the typical-only SRAM timing and are estimates.
 | Cells | about 50,000 planned | 106,150 placed, 119,640 final | `eco_slew40` |
 | Bench coverage | 90% | 99.8% of lines, 99.6% of branches (sign-off's coverage check) | `eco_slew40` |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `mutant_tests_signoff` |
-| CI time | about 20 minutes | 18 min 0 s on a clean clone of commit 8315a70 with an empty HOME, beside a full sign-off run on 8 cores | `.ci/run` |
+| CI time | about 20 minutes | 18 min 4 s on a clean clone of commit 8f85089 with an empty HOME, 62 s of it the legalization that the floorplan check reads | `.ci/run` |
 
 ## Using it
 
@@ -51,7 +51,7 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3. `make help` li
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | what CI runs: `make ci`, the bench with coverage and mutants beside the flow through global placement, the floorplan check and `signoff --early` (about 20 minutes on a clean clone, most of it synthesis and placement) |
+| `.ci/run` | what CI runs: `make ci`, the bench with coverage and mutants beside the flow through global placement and its legalization after the domain step (`make place-legal`), then the floorplan check and `signoff --early` on that database (about 20 minutes on a clean clone, most of it synthesis and placement) |
 | `make bench` | `signoff` lock, design and bench checks on the RTL |
 | `make model` | the Murphi protocol models (outside CI, needs the `rumur` package) |
 | `make synth floorplan place cts grt route finish eco vt` | the flow stage by stage, into build/flow; each stage reruns when the content of its inputs changes (`make eco-grt` stops the ECO before its detailed route) |
@@ -130,9 +130,6 @@ Open, in signoff/pending with their figures:
   at SS, against 55.55 ps. The ECO's route from guides lays the clock wires again, and these moved
   by about 3 ps; a useful-skew swap of their leaf clock buffer, checked for setup and hold, is the
   next step.
-- The floorplan check that CI runs on the globally placed database has four pending rows: cells
-  over the keep-out, and always-on cells in the region and on its rail, which the domain step moves
-  out before legalization.
 - Four mutants survive the mutants check, which passes its bars. `test=ch1_offline` catches
   mutant 16 since run `mutant_tests_signoff`. The other four read as unreachable from the ports,
   by a reading of the RTL that is not a proof (run record "Run: bench tests for the surviving
