@@ -38,6 +38,10 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Wire parasitics of the estimates, fitted to the routed database's extraction (run wire_model).
+# The stage scripts read LAYER_PARASITICS_FILE; the platform's SET_RC_TCL is read by none of them.
+export LAYER_PARASITICS_FILE = $(MTP_FLOW)/wire_rc.tcl
+
 include $(MTP_FLOW)/synth.mk
 include $(MTP_FLOW)/floorplan.mk
 include $(MTP_FLOW)/place.mk
