@@ -163,7 +163,8 @@ ORFS's ``load_design`` sources ``LAYER_PARASITICS_FILE`` in place of the platfor
 stage and ECO session that the flow runs loads through it: floorplan, global placement, resizing,
 the placed timing repair, clock tree, global route, route, final report, and ``flow/eco.tcl``,
 ``flow/eco_route.tcl``, ``flow/eco_detail.tcl``, ``flow/eco_vt.tcl`` and ``flow/eco_vt_extract.tcl``.
-The platform's ``SET_RC_TCL`` is set but read by no stage script. Detailed placement sources the
+A session started through ORFS's ``run`` target with ``flow/config.mk`` logged ``source
+flow/wire_rc.tcl`` in ``load_design`` and read M2 at 38.77 ohm/um and 0.1471 fF/um. The platform's ``SET_RC_TCL`` is set but read by no stage script. Detailed placement sources the
 platform's file again after loading, so the wire figures of ``flow/place_report.tcl`` still use the
 kit's values. The clock tree step keeps its M5 model for clock wires, which now takes M5's new values
 (21.4 ohm/um, 0.160 fF/um). The stage digests in ``mk/flow.mk`` list ``flow/config.mk`` but not
