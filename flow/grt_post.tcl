@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 set_dont_use [mtp::setting DONT_USE_CELLS]
 est::set_parasitics_src placement
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin [mtp::setting MTP_GRT_SLEW_MARGIN] -verbose
 repair_timing -setup_margin [mtp::setting MTP_GRT_SETUP_MARGIN] -hold_margin [mtp::setting HOLD_SLACK_MARGIN] \
   -repair_tns 100 -verbose
 set_placement_padding -global -left [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT] \

@@ -19,3 +19,8 @@ export MTP_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 
 # Legalization may move a cell 60 um across and 40 um up or down (flow/domains.tcl says why)
 export MTP_PLACE_MAX_DISPLACEMENT = 60 40
+
+# Slew margin of the placement repairs, in percent of each pin's limit
+# Routed slews reached 1.52 times the calibrated placement estimate at the 99.9th percentile of pins
+# estimated at 200 ps or more (run wire_model), and 1 - 1/1.52 is 34%.
+export SLEW_MARGIN = 35

@@ -18,3 +18,7 @@ export MTP_GRT_SETUP_MARGIN = 15
 
 # Clock nets stay on the layers whose resistance the tree was built with (M5 model)
 export MTP_CLOCK_ROUTING_LAYERS = M4-M7
+# Slew margin of that repair, in percent of each pin's limit: routed slews reached 1.41 times the
+# global-route estimate and 1.52 times the placement estimate of the nets that the repair changes, at
+# the 99.9th percentile (run wire_model)
+export MTP_GRT_SLEW_MARGIN = 35

@@ -23,11 +23,11 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 flow_synth_inputs = $(FLOW_RTL) flow/config.mk flow/synth.mk flow/setup.tcl flow/scan_replace.tcl
 flow_floorplan_inputs = $(flow_results)/1_2_yosys.v $(flow_results)/1_synth.odb $(FLOW_SDC) flow/config.mk flow/floorplan.mk \
   flow/setup.tcl flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pins.tcl \
-  flow/pdn.tcl flow/bumps.tcl flow/domains.tcl
+  flow/pdn.tcl flow/bumps.tcl flow/domains.tcl flow/wire_rc.tcl
 flow_place_inputs = $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.sdc flow/config.mk flow/place.mk \
   flow/setup.tcl flow/domains.tcl flow/scan.tcl flow/scan_stitch.tcl flow/place_domains.tcl flow/place_report.tcl flow/layout_image.tcl \
-  flow/place_repair_pre.tcl flow/place_repair_post.tcl
-flow_late_common = flow/config.mk flow/setup.tcl flow/domains.tcl $(FLOW_SDC)
+  flow/place_repair_pre.tcl flow/place_repair_post.tcl flow/wire_rc.tcl
+flow_late_common = flow/config.mk flow/setup.tcl flow/domains.tcl flow/wire_rc.tcl $(FLOW_SDC)
 flow_cts_inputs = $(flow_results)/3_place.odb $(flow_late_common) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clocks.tcl
 flow_route_inputs = $(flow_results)/4_cts.odb $(flow_late_common) flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 flow_eco_inputs = $(flow_late_common) flow/eco.tcl flow/eco_route.tcl flow/eco_detail.tcl flow/reports.tcl flow/finish.mk flow/finish_pre.tcl flow/finish_post.tcl
@@ -101,6 +101,7 @@ $(flow_stamps)/place.done: $(flow_stamps)/place.digest
 	$(FLOW_ORFS) do-place
 	$(FLOW_ORFS) do-3_6_place_repair_timing
 	cp $(flow_results)/3_6_place_repair_timing.odb $(flow_results)/3_place.odb
+	rm -f $(flow_stamps)/place_global.done $(flow_stamps)/place_legal.done
 	touch $@
 
 cts: $(flow_stamps)/cts.done
