@@ -63,3 +63,4 @@ eco_slew40,2026-12-23,8b9a175,"make signoff on the build of signoff_make_clean f
 eco_slew40_record,2026-12-23,8315a70,"full sign-off with --record on the database of eco_slew40, port skew on the pending list",10.2,0,1.9,0,0,16111,119640,"SIGNOFF OPEN: 26 passed, clocks (port skew 58.4 ps) and electrical (slew 18/20/26 pins on one net) open on their rows; runs/signoff.csv rewritten (runs/eco_slew40.rst)"
 ci_floorplan,2026-12-23,8f85089,"global placement legalized after the domain step (make place-legal), floorplan check and signoff --early on it; .ci/run on a clean clone",,,,,,,105892,"floorplan check passes on 3_3_place_legal.odb (0 cells over the keep-out, 28964 in PD_CH1, 0 outside, 0 always-on inside) and fails 4 items on 3_3_place_gp.odb; legalization 62 s; --early taps judged on all 105892 cells (105241 on the global placement); CI 18 min 4 s (runs/ci_floorplan.rst)"
 wire_model,2026-12-23,a18dc66,"estimate sessions on 5_1_grt.odb against the extraction of 6_final_routed.odb of the last full run, SS only, no flow stage",-64.3,,,,,,,"global-route estimate WNS -49.8 ps with the platform's values and -61.5 ps with flow/wire_rc.tcl against -64.25 ps extracted; medians est/ext C 0.99, slew 0.98, wire delay 0.95; extracted over estimated slew at pins estimated at 200 ps or more reaches 1.41 (global route) and 1.52 (placement) at p99.9, so about 30% and 35% slew margin (runs/wire_model.rst)"
+port_skew_probe,2026-12-23,8b9a175,"clock arrival sessions on the tree, global-route and final databases of eco_slew40, and trials of the port-leaf balancing step",,,,,,,,"port registers -49.4 to +48.7 ps from the mean at SS at the tree's estimate, -54.4 to +58.4 ps extracted (sign-off's figures); change from estimate to extraction -23.5 to +11.2 ps (1st and 99th percentiles); balancing at 26/39 ps on the tree: 51 delay buffers, 3 leaves moved, all within (runs/port_skew_probe.rst)"
