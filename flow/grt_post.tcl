@@ -17,36 +17,53 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 utl::info FLW 953 [format "Before the repair on global routes: setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+# Repair in rounds, each judged on the global routes of the last
+# The resizer estimates the nets that it changes from placement, which gave 0.6 of the routed wire
+# delay (run wire_model), so one round overrates its own gain: in run wire_port_trial its own figure
+# ended at -1.9 ps and the global routes then gave -114.3 ps. A further round starts from the global
+# routes of the nets that the last one changed.
 set_dont_use [mtp::setting DONT_USE_CELLS]
-est::set_parasitics_src placement
-global_route -start_incremental
-repair_design -slew_margin [mtp::setting MTP_GRT_SLEW_MARGIN] -verbose
-repair_timing -setup_margin [mtp::setting MTP_GRT_SETUP_MARGIN] -hold_margin [mtp::setting HOLD_SLACK_MARGIN] \
-  -repair_tns 100 -verbose
 set_placement_padding -global -left [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT] \
   -right [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set rounds [mtp::setting MTP_GRT_REPAIR_ROUNDS]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  est::set_parasitics_src placement
+  global_route -start_incremental
+  repair_design -slew_margin [mtp::setting MTP_GRT_SLEW_MARGIN] -verbose
+  repair_timing -setup_margin [mtp::setting MTP_GRT_SETUP_MARGIN] -hold_margin [mtp::setting HOLD_SLACK_MARGIN] \
+    -repair_tns 100 -verbose
+
+  # Lock every unchanged cell while the new and resized ones are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  mtp::connect_supplies
+  global_route -end_incremental -verbose \
+    -congestion_report_file [file join $reports congestion_post_mtp_repair_$round.rpt]
+  est::set_parasitics_src global_routing
+  estimate_parasitics -global_routing
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 954 [format "Repair round %d on global routes: setup WNS %.1f ps, hold WNS %.1f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} {
+    break
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-mtp::connect_supplies
-global_route -end_incremental -verbose \
-  -congestion_report_file [file join $reports congestion_post_mtp_repair.rpt]
-est::set_parasitics_src global_routing
 check_antennas -report_file [file join $reports grt_repair_antennas.log]
 
 mtp::connect_supplies

@@ -22,3 +22,5 @@ export MTP_CLOCK_ROUTING_LAYERS = M4-M7
 # global-route estimate and 1.52 times the placement estimate of the nets that the repair changes, at
 # the 99.9th percentile (run wire_model)
 export MTP_GRT_SLEW_MARGIN = 35
+# Rounds of that repair: a second one starts from the global routes of the nets that the first changed
+export MTP_GRT_REPAIR_ROUNDS = 2
