@@ -189,6 +189,15 @@ Hold buffers                6,641 from the repair after the tree
 Balancing the gated tree against the register tree is open work. At SS the latest register is in
 ``u_ch1/u_read_buffer``, at FF in ``u_ingress``.
 
+Port registers must arrive within 55.55 ps of the mean clock arrival over all registers on ``clk``
+(sign-off's rule, 5% of the period), and the flow keeps them 5 ps inside it. After the tree, a leaf
+net whose port registers lie too early gets a ``BUFx4`` in front of its leaf buffer, and one whose
+port registers lie too late has its leaf buffer fed from one level up. The window at the tree's
+estimate is 26 ps early and 39 ps late, 50.5 ps less the change from that estimate to the extracted
+routed tree, which lay between -23.5 and +11.2 ps (run ``port_skew_probe``). The ECO repeats the step
+on the extracted routed database with a window of 44 ps. Channel 0's read-return port registers sit
+near the root, and most of the delay buffers serve their leaves.
+
 Supply
 ------
 
