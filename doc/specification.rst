@@ -166,8 +166,13 @@ Bumps sit on a 40 um grid in a checkerboard of power and ``VSS``: 13 ``VDD``, 5 
 over the region) and 17 ``VSS``. The array is pushed east until its last column stands over the
 always-on strip, so that the strip has its own ``VDD`` and ``VSS`` bumps. Each domain has its own grid:
 M1 and M2 rails, M5 and M7 straps, M6 straps, and an M8 and M9 mesh. ``VDD`` and ``VSS`` cross the
-region on the M8 tracks that its grid leaves free, which also joins the two grounds. Each byte-enable
-regfile gets M5 straps every 1.08 um over its M4 supply pins. Signals route on M2 to M7.
+region on the M8 tracks that its grid leaves free, which also joins the two grounds. M8 straps are
+2.0 um wide, the deck's maximum. Each byte-enable regfile gets M5 straps every 1.08 um over its M4
+supply pins, one more M6 strap of each net between the grid's, and M7 straps beside the grid's pair,
+because a regfile draws about 5 mW on 8.4 um of width. One more M5 pair stands half a strap pitch in
+from the east edges of the core and of the region, where the regular pairs end. Signals route on M2
+to M7. Run ``ir_trial_m8`` measured 1.25% on ``VDD``, 1.78% on ``VDD_CH1`` and 1.89% on ``VSS`` with
+this grid, on the placed and routed cells of run ``eco_slew40``.
 
 Budgets
 -------

@@ -187,6 +187,127 @@ foreach macro [mtp::macros] {
   }
 }
 
+# Via master that the grid uses most from a layer to the one above, on a net
+proc mtp::grid_via {net bottom_name} {
+  set counts {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] && [$shape getBlockVia] ne "NULL"
+        && [[[$shape getBlockVia] getBottomLayer] getName] eq $bottom_name} {
+        dict incr counts [$shape getBlockVia]
+      }
+    }
+  }
+  if {[dict size $counts] == 0} {
+    utl::error FLW 980 "No $bottom_name via of [$net getName] in the grid to reuse."
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
+# Add M6 and M7 straps of both nets over the byte-enable regfiles
+# A regfile draws about 5 mW, and its M5 straps reached M8 through M6 straps 5.4 um apart and one M7
+# strap of each net, which cost 5.6 mV on VSS and 7.9 mV on VDD_CH1. One more M6 strap of each net
+# goes halfway between the grid's, and M7 straps go beside the grid's pair wherever its spacing
+# allows, each joined to every strap of its net that it crosses.
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set m6_width [mtp::to_dbu 0.288]
+set m7_width [mtp::to_dbu 0.544]
+set m7_spacing [mtp::to_dbu 0.96]
+set reach [mtp::to_dbu 2.0]
+foreach macro [mtp::macros] {
+  if {![string match fakeregfile* [[$macro getMaster] getName]]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set power_name [expr {[mtp::is_switched_name [$macro getName]] ? $mtp::switched_net : $mtp::always_on_net}]
+  set supplies [list $mtp::ground_net $power_name]
+
+  # Add M6 straps halfway between the grid's
+  foreach net_name $supplies {
+    set net [$block findNet $net_name]
+    set wire [lindex [$net getSWires] 0]
+    set via56 [mtp::grid_via $net M5]
+    set centres {}
+    foreach strap [mtp::strap_boxes $net M6] {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx0 <= $x0 && $sx1 >= $x1 && $sy0 >= $y0 - $reach && $sy1 <= $y1 + $reach} {
+        lappend centres [expr {($sy0 + $sy1) / 2}]
+      }
+    }
+    set centres [lsort -integer -unique $centres]
+    set added 0
+    for {set index 1} {$index < [llength $centres]} {incr index} {
+      set y [expr {([lindex $centres [expr {$index - 1}]] + [lindex $centres $index]) / 2}]
+      if {$y - $m6_width / 2 < $y0 || $y + $m6_width / 2 > $y1} {
+        continue
+      }
+      odb::dbSBox_create $wire $m6 $x0 [expr {$y - $m6_width / 2}] $x1 [expr {$y + $m6_width / 2}] STRIPE
+      foreach strap [mtp::strap_boxes $net M5] {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sx0 >= $x0 && $sx1 <= $x1 && $sy0 < $y - $m6_width / 2 && $sy1 > $y + $m6_width / 2} {
+          odb::dbSBox_create $wire $via56 [expr {($sx0 + $sx1) / 2}] $y STRIPE
+        }
+      }
+      incr added
+    }
+    utl::info FLW 981 "[$macro getName]: $added M6 straps of $net_name."
+  }
+
+  # Add M7 straps beside the grid's pair, alternating the nets outward from it
+  set straps {}
+  foreach net_name $supplies {
+    foreach strap [mtp::strap_boxes [$block findNet $net_name] M7] {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx1 > $x0 - $m7_spacing && $sx0 < $x1 + $m7_spacing && $sy0 < $y1 && $sy1 > $y0} {
+        lappend straps [list $sx0 $sx1 $net_name]
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 $straps]
+  if {[llength $straps] == 0} {
+    utl::error FLW 982 "No M7 strap crosses [$macro getName]."
+  }
+  set other [dict create $mtp::ground_net $power_name $power_name $mtp::ground_net]
+  set new_straps {}
+  lassign [lindex $straps 0] edge - neighbour
+  while {$edge - $m7_spacing - $m7_width >= $x0} {
+    set neighbour [dict get $other $neighbour]
+    set edge [expr {$edge - $m7_spacing - $m7_width}]
+    lappend new_straps [list $edge [expr {$edge + $m7_width}] $neighbour]
+  }
+  lassign [lindex $straps end] - edge neighbour
+  while {$edge + $m7_spacing + $m7_width <= $x1} {
+    set neighbour [dict get $other $neighbour]
+    set edge [expr {$edge + $m7_spacing + $m7_width}]
+    lappend new_straps [list [expr {$edge - $m7_width}] $edge $neighbour]
+  }
+  foreach strap $new_straps {
+    lassign $strap sx0 sx1 net_name
+    set net [$block findNet $net_name]
+    set wire [lindex [$net getSWires] 0]
+    set x [expr {($sx0 + $sx1) / 2}]
+    set sy0 [expr {$y0 - $reach}]
+    set sy1 [expr {$y1 + $reach}]
+    odb::dbSBox_create $wire $m7 $sx0 $sy0 $sx1 $sy1 STRIPE
+    set vias 0
+    foreach {layer_name via} [list M6 [mtp::grid_via $net M6] M8 [mtp::grid_via $net M7]] {
+      foreach crossing [mtp::strap_boxes $net $layer_name] {
+        lassign $crossing cx0 cy0 cx1 cy1
+        if {$cx0 <= $sx0 && $cx1 >= $sx1 && $cy0 >= $sy0 && $cy1 <= $sy1} {
+          odb::dbSBox_create $wire $via $x [expr {($cy0 + $cy1) / 2}] STRIPE
+          incr vias
+        }
+      }
+    }
+    utl::info FLW 983 [format "%s: M7 strap of %s at %.3f um with %d vias." [$macro getName] $net_name [mtp::to_um $x] $vias]
+  }
+}
+
 # Place bumps on a checkerboard of supply and ground, VDD_CH1 over the region
 set die [$block getDieArea]
 set pitch [mtp::setting MTP_BUMP_PITCH]
