@@ -1,26 +1,28 @@
 Project checks
 ==============
 
-Sign-off covers the bench, equivalence, timing, layout and the decks. Five short checks of the
+Sign-off covers the bench, equivalence, timing, layout and the decks. Six short checks of the
 project's own cover what it does not: the reset state of the control outputs, the scan chains, the
-channel 1 clamps, unknowns from a rail loss, and the threshold-voltage and utilization targets. Each is
-a Python script in ``scripts/``, with a testbench under ``tests/`` where it simulates, and a make
-target in ``mk/checks.mk``.
+channel 1 clamps, unknowns from a rail loss, the threshold-voltage and utilization targets, and the
+skew of the clock tree. Each is a Python script in ``scripts/``, with a testbench under ``tests/``
+where it simulates, and a make target in ``mk/checks.mk``.
 
-==================  ===================================================================  =================
-Target              Checks                                                               Reads
-==================  ===================================================================  =================
-``xreset``          no control output of ``mtp`` is unknown after both resets            RTL
-``scan-sim``        a pattern shifted into each of the 8 chains comes out after the      stitched netlist
-                    chain's length
-``clamp-check``     every net leaving PD_CH1 passes exactly one clamp, enabled by the    netlist and
-                    isolation register                                                   placement
-``xprop``           channel 1 forced unknown after a rail loss reaches no always-on      netlist
-                    register or output port
-``vt-report``       SLVT share at most 32% of logic cells, utilization 52% +- 3 points   database
-==================  ===================================================================  =================
+====================  ===================================================================  =================
+Target                Checks                                                               Reads
+====================  ===================================================================  =================
+``xreset``            no control output of ``mtp`` is unknown after both resets            RTL
+``scan-sim``          a pattern shifted into each of the 8 chains comes out after the      stitched netlist
+                      chain's length
+``clamp-check``       every net leaving PD_CH1 passes exactly one clamp, enabled by the    netlist and
+                      isolation register                                                   placement
+``xprop``             channel 1 forced unknown after a rail loss reaches no always-on      netlist
+                      register or output port
+``vt-report``         SLVT share at most 32% of logic cells, utilization 52% +- 3 points   database
+``clock-tree-check``  every register and macro clock pin within 5% of the period of its    final database
+                      group's mean arrival, at SS, TT and FF                               and SPEF
+====================  ===================================================================  =================
 
-``make checks`` runs all five. Every script prints its progress and ends with a line such as
+``make checks`` runs all six. Every script prints its progress and ends with a line such as
 ``CLAMP PASS`` or ``CLAMP FAIL``. A check that cannot run, because a tool, file, register or report
 line is missing, a line cannot be read, or a tool times out, ends with its FAIL line and a non-zero
 exit code.
@@ -30,9 +32,13 @@ Inputs and work folders
 
 The netlist checks take the newest database of the flow under ``$(FLOW_BUILD)/results/asap7/mtp/base``:
 ``6_final.odb``, else ``3_place.odb``, else ``1_synth.odb``. ``scan-sim`` and ``vt-report`` need at
-least the placed database, because the chains are stitched and the core is sized there. You can name
-another database with ``CHECKS_DESIGN``, ``CHECKS_STITCHED`` or ``CHECKS_FLOORPLANNED``, and the chain
-file with ``CHECKS_CHAINS``. Each script also takes a database, or a netlist with a placement table, as
+least the placed database, because the chains are stitched and the core is sized there.
+``clock-tree-check`` takes only ``6_final.odb``, with the SPEF files that sign-off extracted from it
+(``signoff/mtp/parasitics`` beside the flow's build folder, so ``build/signoff/mtp/parasitics`` after
+``make signoff``). You can name another database with ``CHECKS_DESIGN``, ``CHECKS_STITCHED``,
+``CHECKS_FLOORPLANNED`` or ``CHECKS_FINAL``, the chain file with ``CHECKS_CHAINS``, and the SPEF
+folder with ``CHECKS_PARASITICS``. For example, ``make clock-tree-check FLOW_BUILD=/path/to/flow``
+checks the final database of another build with that build's sign-off parasitics. Each script also takes a database, or a netlist with a placement table, as
 its first argument.
 
 ``scripts/db_export.tcl`` reads a database in OpenROAD and writes its flat netlist and a placement
@@ -152,25 +158,70 @@ share must not exceed 32% (``CHECKS_SLVT_LIMIT``). Utilization is the area of lo
 macros over the core area, held to ``MTP_UTILIZATION`` and ``MTP_UTILIZATION_TOLERANCE`` of
 ``flow/floorplan.mk``, the same figures as the floorplan check.
 
+Clock skew and insertion delay
+------------------------------
+
+``scripts/check_clock_tree.py`` times the final database in OpenROAD with ``scripts/clock_tree.tcl``,
+in one session for each of SS, TT and FF, because clock latencies mix between corners loaded in one
+session. Each session reads the RVT, LVT and SLVT Liberty files of its corner, the macros' typical
+views, the database, the corner's SPEF from sign-off's extraction and the constraints of the ``func``
+mode with their 5% derates, and then propagates the clocks. A corner without its SPEF fails. When
+sign-off's ``report.json`` lies beside the SPEF folder, it must list the database by its SHA-256
+digest, so that the SPEF is known to belong to this layout.
+
+The session lists the clock pin of every register, clocked or not, and every clock pin of a macro
+(both clock pins of a byte-enable regfile). The arrival of a pin is the middle of its early and late
+rising arrival, counted from the clock edge at the port, which is how sign-off measures port skew. It
+includes the delay of the constraints' driving cell at the clock port. From these pins the session
+walks the tree up to the ports, and every driver on the way must have extracted wires. A pin with no
+clock or no arrival, as behind a clock gate whose output is open, fails the corner.
+
+Pins are grouped by clock, domain (instances under ``u_ch1/`` in PD_CH1, all others in PD_TOP) and
+kind. Each group is measured from a reference mean:
+
+==============================  ==============================================
+Group                           Measured from
+==============================  ==============================================
+``clk`` PD_TOP registers        their own mean
+``clk`` PD_CH1 registers        their own mean
+``clk`` registers of both       their own mean
+``clk`` PD_TOP macros           the mean of the ``clk`` registers of PD_TOP
+``clk`` PD_CH1 macros           the mean of the ``clk`` registers of PD_CH1
+``hclk`` PD_TOP registers       their own mean
+==============================  ==============================================
+
+For every group and corner the check prints the insertion delay (earliest, mean and latest arrival),
+the skew (latest minus earliest) and the distance of the earliest and latest pin from the reference
+mean, and ends the line with PASS or FAIL. The bound is the specification's: every pin within 5% of
+the period of the reference mean (``CHECKS_SKEW_PERCENT``) and a skew of at most twice that. The
+macro lines are marked as estimates, because the load of a macro clock pin comes from the kit's
+typical view at every corner. The figures go to ``clock_tree.csv`` in the work folder, one row for
+each group and corner.
+
+The check leaves out the skew between particular launch and capture registers, which sign-off's
+setup and hold checks time, and the ``ch1off`` and ``shift`` modes.
+
 Self-test
 ---------
 
 ``make checks-selftest`` runs every check on a bad input written for it in ``tests/cases`` and passes
 only when each fails with the expected finding:
 
-=================  ==========================================================  ===========================
-Check              Bad input                                                   Expected finding
-=================  ==========================================================  ===========================
-``xreset``         ``xreset_sync_ignores_reset/mtp_reset_sync.sv`` replaces     control outputs unknown
-                   the reset synchronizer with one that never asserts
-``scan-sim``       ``scan_broken_chain.v`` and ``.txt``: 8 short chains,        chains 3 and 6 wrong, the
-                   chain 3 skips a flop, chain 6 has an inverter in a link      other six right
-``clamp-check``    ``clamp_faults.v`` and ``.place``: one good crossing and     6 violations, one per
-                   six faulty ones                                              faulty net
-``xprop``          ``xprop_clamp_enable_unknown.txt`` also forces the clamp     unknowns reach always-on
-                   enable net                                                   registers
-``vt-report``      ``vt_over_limit.place``: 40% SLVT, 70% utilization           both figures fail
-=================  ==========================================================  ===========================
+====================  ==========================================================  ===========================
+Check                 Bad input                                                   Expected finding
+====================  ==========================================================  ===========================
+``xreset``            ``xreset_sync_ignores_reset/mtp_reset_sync.sv`` replaces    control outputs unknown
+                      the reset synchronizer with one that never asserts
+``scan-sim``          ``scan_broken_chain.v`` and ``.txt``: 8 short chains,       chains 3 and 6 wrong, the
+                      chain 3 skips a flop, chain 6 has an inverter in a link     other six right
+``clamp-check``       ``clamp_faults.v`` and ``.place``: one good crossing and    6 violations, one per
+                      six faulty ones                                             faulty net
+``xprop``             ``xprop_clamp_enable_unknown.txt`` also forces the clamp    unknowns reach always-on
+                      enable net                                                  registers
+``vt-report``         ``vt_over_limit.place``: 40% SLVT, 70% utilization          both figures fail
+``clock-tree-check``  ``clock_tree_gate_open.tcl`` leaves the output of the       registers and macros of
+                      channel 1 clock gate open in the final database (SS only)   PD_CH1 without a clock
+====================  ==========================================================  ===========================
 
 Last run
 --------
@@ -198,9 +249,34 @@ In run ``signoff_make_clean`` (commit ffb02e5, 118,392 cells, before the thresho
 the same checks passed with 14.7% SLVT, utilization 54.2%, 30,727 cells in the switched domain,
 609 nets through 609 clamps and 31,270 nets forced unknown.
 
-``checks-selftest`` is from run ``signoff_packed``, on the finished database before the ECO; it was
-not run again after it. On that database the checks passed with 14.6% SLVT, 54.3% utilization,
-30,672 cells in the switched domain and 31,215 nets forced unknown.
+``clock-tree-check`` was added after run ``eco_slew40``. It ran on the same final database with the
+SPEF of the sign-off run ``eco_slew40_record`` (``make clock-tree-check`` with ``FLOW_BUILD`` set to
+that build). It took 2 min 39 s and, beside a routing run, 3 min 6 s for the three corners, 52 to
+67 s and about 2.2 GB a session. It fails:
+
+==============================  ====================  ========================  =======================  =========
+Group                           Skew, ps              Farthest from the         Insertion at SS, ps      Result
+                                (SS / TT / FF)        mean, ps (SS / TT / FF)   (min / mean / max)
+==============================  ====================  ========================  =======================  =========
+``clk`` PD_TOP registers        86.9 / 72.1 / 64.5    +45.9 / +39.7 / +37.1     331.1 / 372.1 / 418.0    pass
+``clk`` PD_CH1 registers        90.3 / 76.0 / 67.6    +51.8 / +46.5 / +43.2     402.8 / 441.3 / 493.1    pass
+``clk`` registers of both       162.0 / 116.6 / 91.8  +103.8 / +74.9 / +59.1    331.1 / 389.3 / 493.1    FAIL
+``clk`` PD_TOP macros           25.1 / 19.2 / 15.6    -17.7 / -15.4 / -13.8     354.4 / 368.4 / 379.5    pass
+``clk`` PD_CH1 macros           17.8 / 17.1 / 16.6    +22.5 / +19.4 / +17.6     446.0 / 453.9 / 463.9    pass
+``hclk`` PD_TOP registers       3.8 / 3.4 / 3.2       -2.3 / -2.0 / -1.8        70.5 / 72.9 / 74.3       pass
+==============================  ====================  ========================  =======================  =========
+
+The groups contain 12,779, 4,218 and 16,997 ``clk`` registers, 6 clock pins on each domain's five
+macros and 80 ``hclk`` registers, and all 2,309 clock drivers have extracted wires. The macro figures
+are estimates. Each domain's tree is within the bound on its own, but the registers of PD_CH1 arrive
+69.3 ps later on average at SS than those of PD_TOP (441.3 against 372.1 ps), so the two together
+spread over 162.0 ps. The mean of all ``clk`` registers (389.3, 290.1 and 235.8 ps) and the skew at
+SS equal sign-off's clock arrival and clock skew figures of that run.
+
+``checks-selftest`` ran on the same database with all six cases, which failed as they should
+(5 min 44 s). Earlier, in run ``signoff_packed`` on the finished database before the ECO, the checks
+passed with 14.6% SLVT, 54.3% utilization, 30,672 cells in the switched domain and 31,215 nets
+forced unknown.
 
 The final database after the ECO of run ``eco_reroute`` (RTL of commit 74b5b06, 116,983 cells) passed
 the same checks with 15.3% SLVT, 54.5% utilization, 29,223 cells in the switched domain and 29,743

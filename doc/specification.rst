@@ -159,6 +159,17 @@ Hold buffers                6,641 from the repair after the tree
 Balancing the gated tree against the register tree is open work. At SS the latest register is in
 ``u_ch1/u_read_buffer``, at FF in ``u_ingress``.
 
+The clock tree has no skew budget of its own, so it is held to the rule that sign-off applies to the
+port registers, extended to every register: at SS, TT and FF, each clock pin must arrive within 5% of
+its clock's period of the mean arrival of its group, which is 55.55 ps for ``clk`` and 125 ps for
+``hclk``. The spread from the earliest to the latest pin of a group is then at most 10% of the period
+(111.1 ps and 250 ps). The rule is extended because every port budget counts from the mean arrival of
+all ``clk`` registers, and the paths behind a port register reach registers anywhere in either
+domain. The groups are the registers of each domain, the ``clk`` registers of both domains together,
+and the macros of each domain, which are measured from the mean of their domain's registers because
+their buffers put them beside those registers. Insertion delay is not bounded, since the port budgets
+count from the mean arrival and the crossings ignore clock latency.
+
 Supply
 ------
 

@@ -10,18 +10,25 @@ CHECKS_DESIGN ?= $(call checks_newest,6_final.odb 3_place.odb 1_synth.odb)
 CHECKS_STITCHED ?= $(call checks_newest,6_final.odb 3_place.odb)
 CHECKS_FLOORPLANNED ?= $(call checks_newest,6_final.odb 3_place.odb)
 CHECKS_CHAINS ?= $(checks_results)/scan_chains.txt
+CHECKS_FINAL ?= $(call checks_newest,6_final.odb)
+
+# Sign-off's extracted parasitics beside the flow's build folder, one SPEF a corner
+CHECKS_PARASITICS ?= $(dir $(patsubst %/,%,$(FLOW_BUILD)))signoff/mtp/parasitics
 
 # The specification's SLVT limit, in percent of logic cells
 CHECKS_SLVT_LIMIT ?= 32
+
+# The specification's bound on clock arrival around the mean of a group, in percent of the period
+CHECKS_SKEW_PERCENT ?= 5
 
 define checks_need
 	@test -n "$(2)" || { echo "$(1): no database found under $(checks_results)"; exit 1; }
 	@echo "$(1): using $(2)"
 endef
 
-.PHONY: checks checks-selftest xreset scan-sim clamp-check xprop vt-report
+.PHONY: checks checks-selftest xreset scan-sim clamp-check xprop vt-report clock-tree-check
 
-checks: xreset scan-sim clamp-check xprop vt-report
+checks: xreset scan-sim clamp-check xprop vt-report clock-tree-check
 
 # Four-state RTL simulation: control outputs known after both resets
 xreset:
@@ -48,7 +55,14 @@ vt-report:
 	$(CHECKS_PYTHON) scripts/check_vt.py $(CHECKS_FLOORPLANNED) --work $(CHECKS_BUILD)/vt \
 	  --slvt-limit $(CHECKS_SLVT_LIMIT)
 
+# Clock skew and insertion delay at SS, TT and FF with sign-off's parasitics
+clock-tree-check:
+	$(call checks_need,clock-tree-check,$(CHECKS_FINAL))
+	$(CHECKS_PYTHON) scripts/check_clock_tree.py $(CHECKS_FINAL) --parasitics $(CHECKS_PARASITICS) \
+	  --work $(CHECKS_BUILD)/clock_tree --skew-percent $(CHECKS_SKEW_PERCENT)
+
 # Each check must fail on its own bad input in tests/cases
 checks-selftest:
 	$(call checks_need,checks-selftest,$(CHECKS_DESIGN))
-	$(CHECKS_PYTHON) scripts/checks_selftest.py --work $(CHECKS_BUILD)/selftest --design $(CHECKS_DESIGN)
+	$(CHECKS_PYTHON) scripts/checks_selftest.py --work $(CHECKS_BUILD)/selftest --design $(CHECKS_DESIGN) \
+	  --parasitics $(CHECKS_PARASITICS)

@@ -15,11 +15,12 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default="build/checks/selftest", help="work folder")
     parser.add_argument("--design", help="database or netlist for the X-propagation case")
+    parser.add_argument("--parasitics", help="sign-off's SPEF folder of that database, for the clock tree case")
     parser.add_argument("--only", nargs="*", help="names of the cases to run")
     return parser.parse_args()
 
 
-def cases(work, design):
+def cases(work, design, parasitics):
     python = sys.executable
     scripts = ROOT / "scripts"
     clamp_nets = ["out_c", "region_buffer_out", "u_ch1/b_q", "u_ch1/d_q", "u_ch1/e_q", "u_ch1/f_q"]
@@ -46,6 +47,14 @@ def cases(work, design):
                [python, scripts / "check_xprop.py", design, "--work", work / "xprop",
                 "--extra-force", CASES / "xprop_clamp_enable_unknown.txt"],
                [r"^xprop: forcing ch1_clamp_en too", r"^xprop: unknown reached ", r"^xprop: XPROP FAIL$"])
+    if design and parasitics:
+        yield ("clock-tree",
+               [python, scripts / "check_clock_tree.py", design, "--parasitics", parasitics, "--corners", "SS",
+                "--change", CASES / "clock_tree_gate_open.tcl", "--work", work / "clock_tree"],
+               [r"^clock-tree: SS: \d+ register clock pins in PD_CH1 have no single clock",
+                r"^clock-tree: SS: \d+ macro clock pins in PD_CH1 have no single clock",
+                r"^clock-tree: SS clk PD_TOP registers: .*: PASS$", r"^clock-tree: SS: FAIL$",
+                r"^clock-tree: CLOCK TREE FAIL$"])
 
 
 def main():
@@ -57,7 +66,10 @@ def main():
     if not args.design:
         print("checks-selftest: no design given, so the X-propagation case is not run", flush=True)
         failures += 1
-    for name, command, expected in cases(work, args.design):
+    if not args.parasitics:
+        print("checks-selftest: no parasitics given, so the clock tree case is not run", flush=True)
+        failures += 1
+    for name, command, expected in cases(work, args.design, args.parasitics):
         if args.only and name not in args.only:
             continue
         ran += 1
