@@ -198,6 +198,18 @@ routed tree, which lay between -23.5 and +11.2 ps (run ``port_skew_probe``). The
 on the extracted routed database with a window of 44 ps. Channel 0's read-return port registers sit
 near the root, and most of the delay buffers serve their leaves.
 
+The clock tree has no skew budget of its own, so each domain's tree is held to the rule that sign-off
+applies to the port registers, extended to every register: at SS, TT and FF, each clock pin must
+arrive within 5% of its clock's period of the mean arrival of its group, which is 55.55 ps for
+``clk`` and 125 ps for ``hclk``. The spread from the earliest to the latest pin of a group is then at
+most 10% of the period (111.1 ps and 250 ps). The groups are the registers of each domain and the
+macros of each domain, which are measured from the mean of their domain's registers because their
+buffers put them beside those registers. The ``clk`` registers of both domains together are reported
+without a bound. The channel 1 tree starts at its clock gate and is balanced on its own, so its
+registers arrive later on average than those of the register tree, and the paths between the two are
+timed by sign-off's setup and hold checks. Insertion delay is not bounded, since the port budgets
+count from the mean arrival and the crossings ignore clock latency.
+
 Supply
 ------
 
