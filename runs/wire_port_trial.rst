@@ -1,0 +1,66 @@
+Run wire_port_trial: the calibrated wire model and the port-leaf step through the flow
+========================================================================================
+
+``make grt`` and then ``make signoff`` ran in a clone of commit fedaac8 with an empty build folder
+(/var/cache/mtp/t12build). The commit brings the calibrated wire model (run ``wire_model``), slew
+margins of 35% for the placement and global-route repairs, and the port-leaf step after the clock
+tree and in the ECO (run ``port_skew_probe``). The power grid is that of run ``eco_slew40``: the
+grid of run ``ir_margin`` came later.
+
+Stages
+------
+
+===========================  =========  ===================================================================
+Stage                        Ended      Result
+===========================  =========  ===================================================================
+Synthesis, floorplan         13:07      from 12:48, as before
+Placement and its repair     13:26      547 buffers in 268 nets for 282 slew misses at the 35% margin;
+                                        107,006 cells, 16.3% SLVT, setup WNS -7.9 ps TNS -47.5 ps
+Clock tree and its repair    13:38      port-leaf step: 42 leaves outside the window, 40 delay buffers and 3
+                                        leaves fed from one level up in 3 rounds, worst +38.2 ps at the
+                                        estimate; before repair setup -57.5 ps, hold -50.7 ps; after it
+                                        setup 0.0 ps, hold +9.8 ps
+Global route and its repair  13:52      before repair setup -174.3 ps, hold -30.3 ps; 502 buffers in 349
+                                        nets for 379 slew misses, 789 hold buffers; the repair's own
+                                        figure ended at -1.9 ps, and the global routes then gave setup
+                                        -114.3 ps (TNS -2.0 ns), hold +4.6 ps
+Detailed route, 12 threads   14:55      57.6 min, peak 44.1 GB; 45,663 and 8,348 violations after the
+                                        first passes, 0 at the end
+Finishing                    15:02      118,879 cells, 15,995 um2, utilization 53.9%, setup -160.53 ps at
+                                        SS, hold -6.94 ps at FF (extracted), 0 route DRC
+ECO repair                   15:10      port-leaf step on extracted wires: no leaf outside 44 ps, worst
+                                        +32.4 ps; 1,053 buffers in 762 nets for 801 slew misses at 40%,
+                                        63 hold buffers, 2,810 changed nets
+===========================  =========  ===================================================================
+
+Port skew
+---------
+
+The step after the tree held: on the extracted routed database the port registers lay within
+32.4 ps of the mean at both corners, against -54.4 to +58.4 ps at SS in run ``eco_slew40``, so the
+ECO's pass changed nothing.
+
+Setup
+-----
+
+The extracted setup WNS before the ECO is -160.5 ps, against -64.3 ps in run ``eco_slew40``. Only 57
+endpoints miss, in three groups of channel 1, all through the write buffer's control logic:
+
+=====================================================  ===========  =========
+Endpoints                                              Worst        Count
+=====================================================  ===========  =========
+``u_ch1/u_queue/entry_ready`` from ``u_ingress/fill1_slot``  -160.5 ps    16
+``u_ch1/u_write_buffer/wfree_slot`` from ``u_ch1/u_read_buffer/slot_any``  -103.1 ps  6
+``u_ch1/u_write_buffer/wfree_valid``                   -70.4 ps     1
+others (``u_ch1/u_queue/pick_row``, ``u_decode/lk_tag``)   -18.1 ps     34
+=====================================================  ===========  =========
+
+On the worst path the capture clock is 44.7 ps earlier than the launch clock (380.4 against
+425.1 ps), one long wire from the link side into channel 1 takes 210 ps behind a ``BUFx12f``, and an
+``AND3x1`` driving ten loads takes 127 ps. The global-route estimate gave the same two groups at
+-114.3 and -106.0 ps. The calibrated estimate found them before the detailed route, where the kit's
+values had put the worst path near -50 ps, but the repair at global route could not mend them in one
+round: it estimates the nets that it changes from placement, which gives about 0.6 of the routed
+wire delay (run ``wire_model``), so it took its own figure to -1.9 ps while the global routes showed
+-114.3 ps. The global-route repair now runs a second round from the global routes of the nets that
+the first one changed (commit after fedaac8, not in this run).
