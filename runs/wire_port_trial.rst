@@ -31,6 +31,13 @@ Finishing                    15:02      118,879 cells, 15,995 um2, utilization 5
 ECO repair                   15:10      port-leaf step on extracted wires: no leaf outside 44 ps, worst
                                         +32.4 ps; 1,053 buffers in 762 nets for 801 slew misses at 40%,
                                         63 hold buffers, 2,810 changed nets
+ECO global and detailed     16:19      detailed route from guides 60.7 min on 12 threads, peak 44.8 GB,
+route                                   44,943 and 7,897 violations after the first passes, 0 at the end
+Threshold-voltage stage      16:24      before it setup -18.68 ps at SS, hold +8.00 ps at FF, 28 pins over
+                                        the slew limit; 188 cells to SLVT for setup and one driver for
+                                        slew; after it setup +13.09 ps, hold +8.00 ps, 28 pins over
+Final report                 16:32      120,344 cells, 16,228 um2, utilization 54.4%, SLVT 14.9%, setup
+                                        +13.09 ps at SS, hold +6.43 ps at FF, 0 route DRC
 ===========================  =========  ===================================================================
 
 Port skew
@@ -64,3 +71,16 @@ round: it estimates the nets that it changes from placement, which gives about 0
 wire delay (run ``wire_model``), so it took its own figure to -1.9 ps while the global routes showed
 -114.3 ps. The global-route repair now runs a second round from the global routes of the nets that
 the first one changed (commit after fedaac8, not in this run).
+
+The ECO's repair on the extracted wires brought the three groups from -160.5 to -18.7 ps, and the
+threshold-voltage stage to +13.1 ps, so setup closed without a second round at global route.
+
+Slew
+----
+
+All 28 slew misses after the threshold-voltage stage are loads of one net again, in another unit:
+``u_ch1/u_read_buffer/net29728``, 28 loads over a box of 53.4 x 8.4 um behind a ``BUFx16f`` repeater
+(``wire29729``) that the ECO's repair put in. A timing session on the final database with the
+stage's SPEF read 327.8 to 348 ps at SS and 342.4 to 376.1 ps at FF, against 320 ps. The repair
+estimates such a net from placement, and its slew margin of 40% did not cover this one. A bound on
+the length or fanout of the nets that the ECO's repair leaves behind a repeater is the next step.

@@ -21,6 +21,15 @@ list (signoff/pending) with its figure: slew over the Liberty limit on one net o
 channel 1 command output (18, 20 and 26 pins at SS, TT and FF), and port skew on two channel 1
 registers (58.4 ps against 55.55 ps at SS). See [Status](#status).
 
+Run `wire_port_trial` (a clean clone of commit fedaac8 with an empty build folder, still at sign-off
+when this was written) brings the calibrated wire model, the 35% slew margins of the placement and
+global-route repairs and the port-register step of the clock tree. On its routed tree every port
+register lies within 32.4 ps of the mean, against 58.4 ps before, and after both ECO stages setup is
++13.1 ps at SS and hold +6.4 ps at FF (flow's final report); sign-off's slack check passed 66 of 66
+items, and LVS and DRC passed. Slew still misses on one net of 28 loads, now in the channel 1 read
+buffer (runs/wire_port_trial.rst). The power grid of run `ir_margin` (every rail at most 1.89% in a
+trial on the cells of `eco_slew40`) came after that run and has not been through the flow.
+
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.csv, each with its commit). Timing
