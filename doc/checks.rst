@@ -73,6 +73,50 @@ output of the two is equal. It needs that commit in the clone. ``make equiv-self
 proof on a copy whose fill-busy candidate lets write entries through, and passes only when the proof
 fails there (43 unproven cells).
 
+Mutant proofs
+-------------
+
+A mutant that no test can catch, because it changes nothing at the ports, is proved equivalent
+instead. ``make mutant-proofs`` (``mk/mutants.mk``, ``formal/mutants``) runs outside CI and takes
+about 5 minutes. Each proof reads the RTL with ``read_slang`` as the mutants check does, copies the
+module that holds the mutant and applies the mutation to the copy with ``yosys mutate``, at the cell,
+port and bit that the check's ``mutants.csv`` gives (``formal/mutants/mutate_cell.tcl`` finds the
+cell and stops unless exactly one matches).
+
+The copy is then compared with the original for one clock step from one shared state, with every
+flip-flop turned into an input and an output (``expose -evert-dff``, ``miter``, ``sat``). Both
+copies must give equal outputs and equal next states. Registers that the mutant may legitimately
+change are held apart in the two copies, and the proof states when they may differ and shows that
+the step keeps to it. Where the step only holds in reachable states, the proof assumes invariants of
+the original that a k-induction run of SymbiYosys proves from reset. Both copies start from one
+state, so together these show that the mutant and the original give the same outputs in every
+cycle after reset.
+
+=========================  ================================================  ===============================
+Mutant                     Proof                                             Assumptions
+=========================  ================================================  ===============================
+Tracker channel 1 count,   ``tracker_invariants.sby``: the count equals the  reset in the first cycle; a
+bit 7 of the next value    channel 1 entries in use, each entry is in at     release names one of the 48
+stuck at 0                 most one state, and the free index names a free   entries
+                           entry. ``tracker_ch1_entries.ys``: one step
+Channel read buffer,       ``read_buffer_second_free.ys``: one step. The     none; the macros are replaced
+second free-slot search,   free-slot registers may differ while              by stand-ins (below)
+leaf 23 stuck at 1         ``pick_valid`` is high, the pick fields while
+                           it is low
+=========================  ================================================  ===============================
+
+The channel proof replaces the macros by stand-ins (``formal/mutants/macro_stand_ins.sv``) that
+return a free word on every read, the same word in both copies, and it compares the pins of both
+copies whenever a macro is enabled. Equal writes leave both macros with equal contents, so equal
+read addresses give equal words. The tracker proof assumes the release tids because the tracker
+reads state bits indexed by them, and a number beyond the 48 entries reads an unknown bit. The proof
+does not show that the response unit keeps to that.
+
+``make mutant-proofs-selftest`` passes only when each proof fails on a bad input: the tracker
+invariants without the release assumptions, the tracker step with bit 7 stuck at 1, and the read
+buffer step with the same mutation in the first free-slot search, which sets the free slot in
+every cycle.
+
 Scan shift simulation
 ---------------------
 

@@ -9,6 +9,9 @@ mutant's signal would differ from the RTL. One survivor is now caught. The other
 unreachable from the ports in operation, and the reasons are given below. They are readings of the
 RTL, not proofs.
 
+Run ``mutant_proofs`` later proved mutants 3 and 6 equivalent from reset, mutant 3 under one stated
+assumption. Mutants 18 and 97 are still open.
+
 Local-read pick (mutant 16)
 ---------------------------
 

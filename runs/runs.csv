@@ -61,3 +61,4 @@ eco_clock_probe,2026-12-23,a2cdb44,"timing sessions on the databases before the 
 vt_first,2026-12-23,a2cdb44,"threshold-voltage ECO (flow/eco_vt.tcl, one session) on the ECO database of signoff_make_clean, final report, GDS, partial sign-off",20.6,0,1.7,0,0,15890,118392,"170 cells to SLVT (87 paths within 10 ps); sign-off slack PASS 66 of 66, slew 41/39/56 pins at SS/TT/FF; lvs FAIL: the session extracted before writing the database, which lost wires in the GDS; extraction moved to a session of its own (runs/vt_first.rst)"
 eco_slew40,2026-12-23,8b9a175,"make signoff on the build of signoff_make_clean from finishing: timing ECO with a 40% slew margin, threshold-voltage stage with its hold step, GDS, views, full sign-off and checks",10.2,0,1.9,0,0,16111,119640,"ECO repair 1,380 buffers in 935 nets for slew, 512 hold buffers, 3,656 changed nets, detailed route 61 min (peak 44.2 GB) clean; stage 179 swaps (setup -22.4 to +10.2 ps, hold -4.5 to +3.8 ps at FF); SIGNOFF FAIL: 26 passed, clocks failed on port skew 58.4 ps (2 of 3344 registers, no row), record on the setup figure; slew 18/20/26 pins on one net; lvs passes; checks pass, SLVT 14.8% (runs/eco_slew40.rst)"
 eco_slew40_record,2026-12-23,8315a70,"full sign-off with --record on the database of eco_slew40, port skew on the pending list",10.2,0,1.9,0,0,16111,119640,"SIGNOFF OPEN: 26 passed, clocks (port skew 58.4 ps) and electrical (slew 18/20/26 pins on one net) open on their rows; runs/signoff.csv rewritten (runs/eco_slew40.rst)"
+mutant_proofs,2026-12-23,490da84,"equivalence proofs of the surviving mutants (make mutant-proofs), then sign-off of design, bench and mutants",,,,,,,,"mutant 6 proved equivalent from reset with free inputs, mutant 3 under the assumption that a release names one of the 48 entries; 18 and 97 open; no mutants.keep, since a keep takes a whole module out; mutants check 27 of 30 and 19 of 20 caught (runs/mutant_proofs.rst)"
