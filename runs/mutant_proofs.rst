@@ -104,13 +104,13 @@ Sign-off
 --------
 
 ``signoff run signoff/mtp.toml --only design,bench,mutants --out /var/cache/mtp/mut_out -j 4
--D flow_results=/var/cache/mtp/s11build/flow/results/asap7/mtp/base`` from this branch gave:
+-D flow_results=/var/cache/mtp/s11build/flow/results/asap7/mtp/base`` at commit ba867eb gave:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 32 s
-   PASS  bench        16 of 16 items passed, 101 s
-   PASS  mutants      2 of 2 items passed, 392 s
+   PASS  design       14 of 14 items passed, 26 s
+   PASS  bench        16 of 16 items passed, 81 s
+   PASS  mutants      2 of 2 items passed, 324 s
    SIGNOFF PARTIAL mtp (not signed off): 3 passed
 
 with ``27 of 30 caught`` over all modules and ``19 of 20 caught`` in control logic, the notes naming
