@@ -655,3 +655,127 @@ proc mtp::balance_port_leaves {early_window late_window rounds update} {
     [dict size $leaves] -$early_window $late_window $worst $added]
   return [dict size $leaves]
 }
+
+# Net at the root of a clock net's branch: the clock port's net or the output net of a clock gate
+proc mtp::clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+# Move each register that lies far from its leaf buffer to the nearest leaf of the same branch
+# On the routed database of run wire_port_trial one register of the always-on strip hung on a leaf
+# buffer 110 um west of it, across the region, beside the tree's dummy load, and its clock slew read
+# 107.8 ps at TT (at most 60). A leaf buffer left with no register loses its dummy loads and is
+# removed.
+proc mtp::reattach_far_registers {max_distance} {
+  set block [mtp::block]
+  set limit [mtp::to_dbu $max_distance]
+  set leaves {}
+  set roots [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+      dict set roots $net [[mtp::clock_root $net] getName]
+    }
+  }
+  set moved 0
+  set emptied {}
+  foreach net $leaves {
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    lassign [$leaf_buffer getLocation] bx by
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $bx) + abs($y - $by) <= $limit} {
+        continue
+      }
+      set best "NULL"
+      set best_distance 0
+      foreach other $leaves {
+        if {$other eq $net || [dict get $roots $other] ne [dict get $roots $net]} {
+          continue
+        }
+        set other_buffer [[$other getFirstOutput] getInst]
+        if {[$other_buffer getRegion] ne [$leaf_buffer getRegion]} {
+          continue
+        }
+        lassign [$other_buffer getLocation] ox oy
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq "NULL" || $best_distance > $limit} {
+        utl::warn FLW 1044 [format "%s lies %.1f um from its leaf buffer, with no leaf of its branch within %.1f um." \
+          [$inst getName] [mtp::to_um [expr {abs($x - $bx) + abs($y - $by)}]] $max_distance]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      lappend ::mtp::port_clock_nets $net $best
+      utl::info FLW 1045 [format "%s: from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] \
+        [mtp::to_um [expr {abs($x - $bx) + abs($y - $by)}]] [$best getName] [mtp::to_um $best_distance]]
+      incr moved
+    }
+  }
+
+  # Remove leaf buffers that drive no register now, with their dummy loads
+  set removed 0
+  foreach net $leaves {
+    set registers 0
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(DFF|SDF)} [$master getName]] || [$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} {
+        incr registers
+      } else {
+        lappend dummies [$iterm getInst]
+      }
+    }
+    if {$registers > 0} {
+      continue
+    }
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  utl::info FLW 1046 "Registers moved to a nearer leaf: $moved; leaf buffers left without a register and removed: $removed."
+  return $moved
+}

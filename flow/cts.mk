@@ -12,6 +12,11 @@ export MTP_STRIP_CLOCK_BAND = 40
 # Each macro clock pin (25 fF) gets a buffer of its own beside it, at the level of the nearest leaf buffer
 export MTP_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
+# Registers further than this from their leaf buffer, in um, move to the nearest leaf of their branch.
+# On the tree of run wire_port_trial two lay 52.8 and 115.2 um away (the second with a clock slew of
+# 107.8 ps at TT after routing, at most 60) and every other register within 40 um.
+export MTP_CLOCK_REGISTER_REACH = 40
+
 # Port registers: the leaves of any that lie outside this window of the mean clock arrival at SS or FF
 # after the tree, early and late side in ps, are moved (flow/clocks.tcl). Sign-off's rule is 55.55 ps
 # and the window keeps 5 ps inside it. From the tree's estimate to the routed and extracted database of

@@ -15,6 +15,11 @@ mtp::clock_wire_model
 estimate_parasitics -placement
 mtp::feed_strip_clock
 
+# Move registers far from their leaf buffer to a nearer leaf of their branch
+set ::mtp::port_clock_nets {}
+mtp::reattach_far_registers [mtp::setting MTP_CLOCK_REGISTER_REACH]
+estimate_parasitics -placement
+
 # Move the leaves of port registers that lie too far from the mean clock arrival
 proc mtp::estimate_all {nets} {
   estimate_parasitics -placement
