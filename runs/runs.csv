@@ -67,5 +67,5 @@ port_skew_probe,2026-12-23,8b9a175,"clock arrival sessions on the tree, global-r
 ir_trial_base,2026-12-23,a18dc66,"grid removed and rebuilt unchanged by flow/pdn.tcl and flow/bumps.tcl on a copy of the final database of eco_slew40; sign-off ir only",,,,,,,,"VDD 1.4446%, VDD_CH1 2.3611%, VSS 2.3993%, equal to eco_slew40, so the trial method holds (runs/ir_margin.rst)"
 ir_trial_local,2026-12-23,a18dc66,"grid rebuilt with M6 and M7 straps over both regfiles and an M5 pair at the east edges of core and region, on the eco_slew40 database; sign-off ir only",,,,,,,,"VDD 1.4213%, VDD_CH1 2.0321%, VSS 2.1460%; straps may overlap signal wires in this trial (runs/ir_margin.rst)"
 ir_trial_m8,2026-12-23,a18dc66,"as ir_trial_local with M8 straps 2.0 um wide, on the eco_slew40 database; sign-off ir only",,,,,,,,"VDD 1.2504%, VDD_CH1 1.7803%, VSS 1.8907%; committed as the grid change (runs/ir_margin.rst)"
-wire_port_trial,2026-12-23,fedaac8,"make grt then make signoff in a clean clone with an empty build folder: calibrated wire model, 35% slew margins, port-leaf step (grid of eco_slew40)",-160.5,,-6.9,0,0,15995,118879,"port registers within 32.4 ps of the mean after routing (ECO's step changed nothing); setup -160.5 ps extracted before the ECO in 57 endpoints of channel 1's write-buffer control (-114.3 ps at global route after one repair round); ECO: 1,053 slew buffers, 63 hold buffers, 2,810 changed nets (runs/wire_port_trial.rst)"
+wire_port_trial,2026-12-23,fedaac8,"make grt then make signoff in a clean clone with an empty build folder: calibrated wire model, 35% slew margins, port-leaf step (grid of eco_slew40), both ECO stages, views, full sign-off",13.1,0,7.2,0,0,16228,120344,"SIGNOFF FAIL: 25 passed; ir failed on VSS 2.4063% (old grid), clocks on one strip register at 107.8 ps clock slew and the stale port-skew row; electrical open, 28 slew pins on one ECO repeater net; port skew 29.8/30.8/32.0 ps at SS/TT/FF; setup -160.5 ps before the ECO, -18.7 after it, +13.1 after the threshold-voltage stage (runs/wire_port_trial.rst)"
 mutant_proofs,2026-12-23,490da84,"equivalence proofs of the surviving mutants (make mutant-proofs), then sign-off of design, bench and mutants",,,,,,,,"mutant 6 proved equivalent from reset with free inputs, mutant 3 under the assumption that a release names one of the 48 entries; 18 and 97 open; no mutants.keep, since a keep takes a whole module out; mutants check 27 of 30 and 19 of 20 caught (runs/mutant_proofs.rst)"

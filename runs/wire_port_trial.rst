@@ -5,7 +5,7 @@ Run wire_port_trial: the calibrated wire model and the port-leaf step through th
 (/var/cache/mtp/t12build). The commit brings the calibrated wire model (run ``wire_model``), slew
 margins of 35% for the placement and global-route repairs, and the port-leaf step after the clock
 tree and in the ECO (run ``port_skew_probe``). The power grid is that of run ``eco_slew40``: the
-grid of run ``ir_margin`` came later.
+grid of run ``ir_margin`` came later. No file was changed in the clone during the run.
 
 Stages
 ------
@@ -84,3 +84,49 @@ All 28 slew misses after the threshold-voltage stage are loads of one net again,
 stage's SPEF read 327.8 to 348 ps at SS and 342.4 to 376.1 ps at FF, against 320 ps. The repair
 estimates such a net from placement, and its slew margin of 40% did not cover this one. A bound on
 the length or fanout of the nets that the ECO's repair leaves behind a repeater is the next step.
+
+Sign-off
+--------
+
+``make signoff-full`` (``signoff run signoff/mtp.toml -j 8``, pending list of commit fedaac8) ended
+at 17:58 after 81 minutes, the routing check the longest at 4,854 s::
+
+   SIGNOFF FAIL mtp (not signed off): 25 passed; failed: ir, clocks; open: electrical; not
+   applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   FAIL  ir           2 of 3 items passed
+         fail drop/VSS: 2.4063 % (at most 2.4), 16.8 mV at u_ch0/u_write_buffer/u_byte_en/u_macro
+   FAIL  clocks       21 of 25 items passed
+         fail slew/func/TT: 107.82 ps (at most 60), u_ch1_port/entry0_data_q[198]$_DFFE_PP_/CLK; 1 of 17077 pins over
+         fail pending/port_skew/*: nothing fails under the pending row mtp:clocks:port_skew/*: remove the row
+   OPEN  electrical   10 of 19 items passed
+         fail slew/func/FF: 28 pins over; worst u_ch1/u_read_buffer/_16952_/C 0.3761 ns (at most 0.32)
+   PASS  slack        66 of 66 items passed
+   PASS  goals        3 of 3 items passed
+
+The goals check judged ``bench_command_latency_cycles`` with the figure 6 (at most 7) and
+``die_area_um2`` with 54,628 (at most 54,650). LVS, DRC, routing, grid, power, gatesim, equiv,
+rtl, mutants, crossings and record passed.
+
+=============================  ======================  ======================
+Figure                         eco_slew40              wire_port_trial
+=============================  ======================  ======================
+setup slack at SS              +10.2 ps                +13.1 ps
+hold slack (FF, SS)            +3.8 ps, +1.9 ps        +7.2 ps, +22.2 ps
+port skew at SS / TT / FF      58.4 / 38.8 / 31.8 ps   29.8 / 30.8 / 32.0 ps
+clock slew at TT               40.2 ps                 107.8 ps (1 pin)
+slew pins at SS / TT / FF      18 / 20 / 26            28 / 28 / 28
+drop VDD / VDD_CH1 / VSS       1.445 / 2.361 / 2.399%  1.370 / 2.373 / 2.406%
+cells, standard-cell area      119,640, 16,111 um2     120,344, 16,228 um2
+power on the peak workload     106.26 mW               106.48 mW
+flow from empty to the GDS     (from finishing only)   3 h 44 min
+=============================  ======================  ======================
+
+The clock slew miss is a register of the always-on strip that the tree builder hung on a leaf buffer
+115 um west of it, across the region, with only a dummy load beside the buffer; the strip branch
+step takes only leaves whose loads all lie in the strip. The clock tree step now moves any register
+further than 40 um from its leaf buffer to the nearest leaf of its branch; on this run's tree
+database that moved this register to a strip leaf 3.5 um away and one channel 0 register 52.8 um
+from its leaf, and removed the leaf buffer left without a register. The VSS miss is the grid of run
+``eco_slew40``; the grid of run ``ir_margin`` is in the flow since. Neither has been through the
+flow yet, nor has the second round of the global-route repair.

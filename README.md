@@ -9,26 +9,20 @@ clock and channel 1 on a supply that the board can switch off.
 
 The placed design of run `place_clean`: link logic west, channel 0 macros south-west, the shaded
 PD_CH1 region with channel 1 and its macros, the keep-out beside its regfile, and the always-on strip
-at the east edge (picture from `flow/layout_image.tcl`, scaled down; the routed one is
-doc/images/layout_final.png).
+at the east edge (picture from `flow/layout_image.tcl`, scaled down; the routed database of run
+`wire_port_trial` is doc/images/layout_final.png).
 
 The block is **not signed off**. `make signoff` takes the RTL through the timing ECO and the
 threshold-voltage ECO to a routed GDS with no routing violation, the views, a full `signoff` run and
-the project's checks. In the latest run (`eco_slew40`) every timing item passes in every mode at
-both corners (setup +10.2 ps at SS, hold +1.9 ps), and static drop, power, DRC, LVS, routing, grid,
-gate-level simulation, equivalence and the rtl check pass. Two items are open, each on the pending
-list (signoff/pending) with its figure: slew over the Liberty limit on one net of 35 loads in the
-channel 1 command output (18, 20 and 26 pins at SS, TT and FF), and port skew on two channel 1
-registers (58.4 ps against 55.55 ps at SS). See [Status](#status).
-
-Run `wire_port_trial` (a clean clone of commit fedaac8 with an empty build folder, still at sign-off
-when this was written) brings the calibrated wire model, the 35% slew margins of the placement and
-global-route repairs and the port-register step of the clock tree. On its routed tree every port
-register lies within 32.4 ps of the mean, against 58.4 ps before, and after both ECO stages setup is
-+13.1 ps at SS and hold +6.4 ps at FF (flow's final report); sign-off's slack check passed 66 of 66
-items, and LVS and DRC passed. Slew still misses on one net of 28 loads, now in the channel 1 read
-buffer (runs/wire_port_trial.rst). The power grid of run `ir_margin` (every rail at most 1.89% in a
-trial on the cells of `eco_slew40`) came after that run and has not been through the flow.
+the project's checks. In the latest run (`wire_port_trial`, a clean clone of commit fedaac8 with an
+empty build folder) every timing item passes in every mode at both corners (setup +13.1 ps at SS,
+hold +7.2 ps at FF), every port register lies within 32.0 ps of the mean clock arrival, and LVS,
+DRC, routing, grid, power, gate-level simulation, equivalence and the rtl check pass. Its verdict is
+SIGNOFF FAIL on three items, each now on the pending list (signoff/pending) with its figure: static
+drop on `VSS` (2.4063% against 2.4%, on the grid before run `ir_margin`), the clock slew of one strip
+register (107.8 ps against 60 ps at TT) and slew on one net of 28 loads behind an ECO repeater (28
+pins). The stronger grid and the clock tree's step for far registers are in the flow since and have
+not been through it. See [Status](#status).
 
 ## Targets and results
 
@@ -37,19 +31,19 @@ figures rest on the typical-only SRAM timing and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | met: +10.2 ps at SS in `func` and `ch1off` after both ECO stages (sign-off; -22.4 ps after the timing ECO alone and -64.3 ps on the finished database, flow's figures) | `eco_slew40` |
-| Hold, SS and FF with OCV | 8 ps uncertainty | met in every mode at both corners after both ECO stages: worst +1.9 ps at SS, +3.8 ps at FF (sign-off) | `eco_slew40` |
+| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | met: +13.1 ps at SS in `func` and `ch1off` after both ECO stages (sign-off; -18.7 ps after the timing ECO alone and -160.5 ps on the finished database, flow's figures) | `wire_port_trial` |
+| Hold, SS and FF with OCV | 8 ps uncertainty | met in every mode at both corners after both ECO stages: worst +7.2 ps at FF, +22.2 ps at SS (sign-off) | `wire_port_trial` |
 | Fabric clock | 2.5 ns | worst setup slack 1,110 ps at SS in `func` | `signoff_clean` |
-| Clock tree | sign-off's port-register rule (55.6 ps), clock slew 60 ps at TT | clock slew 40.2 ps at TT, none over; port registers: **missed** at SS by 2 of 3,344, worst 58.4 ps (55.3 ps and passing before the ECO's second route, run `signoff_make_clean`), 38.8 ps at TT, 31.8 ps at FF; clock latency 389 ps at SS | `eco_slew40` |
+| Clock tree | sign-off's port-register rule (55.6 ps), clock slew 60 ps at TT | port registers within 29.8, 30.8 and 32.0 ps of the mean at SS, TT and FF (58.4 ps at SS in run `eco_slew40`); clock slew **missed** on one strip register, 107.8 ps at TT; clock latency 388 ps at SS | `wire_port_trial` |
 | Throughput | at most 2.0 cycles per line | 1.371 cycles per line | bench `test=workload` |
 | Throughput with repeated lines | reported | 2.166 cycles per line | bench `test=workload` |
 | Request to DRAM command | at most 7 cycles | 6 cycles | bench `test=latency` |
 | SLVT share | at most 32% | 14.8% of logic cells in the final database | `make vt-report`, `eco_slew40` |
 | Utilization | 52% | 52% at the floorplan, 54.6% in the final database by `make vt-report` (taps counted) | `eco_slew40` |
-| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 1.445%, `VDD_CH1` 2.361%, `VSS` 2.3993% (`VDD_CH1` and `VSS` at the byte-enable regfiles); passes, `VSS` by 0.0007 points | `eco_slew40` |
-| Routing | clean on M2 to M7 | 0 violations after the ECO's detailed route from guides (61 min on 12 threads, peak 44.2 GB); sign-off's routing check, DRC deck clean, LVS passes with the two rails apart | `eco_slew40` |
-| Cells | at most 216,000 | 108,036 synthesized, 106,150 placed, 119,640 final | `eco_slew40` |
-| Die area | at most 54,650 um2 | 54,628 um2 (266.22 x 205.20 um) | `eco_slew40` |
+| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 1.370%, `VDD_CH1` 2.373%, `VSS` **2.4063%, missed** (at the byte-enable regfiles); the grid of run `ir_margin` gave 1.250%, 1.780% and 1.891% in a trial on the cells of `eco_slew40` | `wire_port_trial`, `ir_margin` |
+| Routing | clean on M2 to M7 | 0 violations after the ECO's detailed route from guides (60.7 min on 12 threads, peak 44.8 GB); sign-off's routing check, DRC deck clean, LVS passes with the two rails apart | `wire_port_trial` |
+| Cells | at most 216,000 | 108,036 synthesized, 107,006 placed, 120,344 final | `wire_port_trial` |
+| Die area | at most 54,650 um2 | 54,628 um2 (266.22 x 205.20 um) | `wire_port_trial` |
 | Bench coverage | 90% | 99.8% of lines, 99.6% of branches (sign-off's coverage check) | `eco_slew40` |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `mutant_tests_signoff` |
 | CI time | about 20 minutes | 18 min 4 s on a clean clone of commit 8f85089 with an empty HOME, 62 s of it the legalization that the floorplan check reads | `.ci/run` |
@@ -76,23 +70,23 @@ model, the design review, the integration notes and the checks.
 
 ## Status
 
-The latest run is `eco_slew40` (runs/eco_slew40.rst): on the build folder of run
-`signoff_make_clean`, whose stamps follow content, `make` reran finishing (the ECO's slew margin
-went from 20% to 40%), the timing ECO and the new threshold-voltage stage, then the views, the full
-`signoff` run and the project's checks. Its sign-off ended SIGNOFF FAIL on two items that had no
-pending row: port skew (58.4 ps on 2 channel 1 registers) and the recorded setup figure, which moved
-from -37.8 to +10.2 ps. With port skew on the pending list, a second full `signoff` run on the same
-database with `--record` (run `eco_slew40_record`) ended **SIGNOFF OPEN**: 26 checks passed, clocks
-and electrical open on their rows, and runs/signoff.csv rewritten. The stages before finishing are
-those of run `signoff_make_clean`, which ran from an empty build folder in a fresh clone, and every
-flow figure through the ECO repeated between that run and `signoff_rebuild`.
+The latest run is `wire_port_trial` (runs/wire_port_trial.rst): `make grt` and then `make signoff`
+in a clean clone of commit fedaac8 with an empty build folder, 3 h 44 min to the GDS and 81 min of
+sign-off. It brought three changes. The estimates of every stage use wire parasitics fitted to the
+extraction of a routed database (flow/wire_rc.tcl, run `wire_model`), and the placement and
+global-route repairs keep 35% slew margin, derived from the measured spread of routed over estimated
+slew. After the clock tree, port registers outside a window of the mean arrival get their leaves
+moved (run `port_skew_probe`), which left every port register within 32 ps on the routed tree. Its
+sign-off ended SIGNOFF FAIL with 25 checks passed (ir and clocks failed, electrical open on its row),
+and the three misses are on the pending list. Since that run the flow has the power grid of run
+`ir_margin`, a second round of the global-route repair and the clock tree's step for far registers;
+no run has taken them through the flow yet.
 
 The threshold-voltage stage (`make vt`, flow/eco_vt.tcl) changes no wire. Every LVT and RVT cell of
 the kit has an SLVT twin with the same outline and pins, so the stage swaps the cells of the paths
 that still miss setup at SS to SLVT, swaps the cells of paths that miss hold at FF to their slower
 RVT twins where setup allows, and keeps the ECO's routed wires and their parasitics. In run
-`eco_slew40` it swapped 176 cells for setup (-22.4 to +10.2 ps at SS), one driver for slew and two
-cells for hold (-4.5 to +3.8 ps at FF). Run `eco_clock_probe` showed that the ECO's route from guides
+`wire_port_trial` it swapped 188 cells for setup (-18.7 to +13.1 ps at SS) and one driver for slew. Run `eco_clock_probe` showed that the ECO's route from guides
 loses setup in the data wires; the clock arrivals of its worst paths moved by at most 3.3 ps.
 
 The figures of the earlier clock tree are from run `signoff_packed_eco`
@@ -122,28 +116,35 @@ Closed:
   eco_route.tcl and eco_detail.tcl: repair on the extracted wires, global route of the changed nets,
   detailed route from guides with no violation) and the threshold-voltage ECO after it.
 - Setup and hold in `func`, `ch1off` and `shift` at SS and FF (sign-off's slack check, 66 of 66
-  items, run `eco_slew40`).
-- Static drop within the limit on all three nets (`VDD` 1.445%, `VDD_CH1` 2.361%, `VSS` 2.3993% at peak, against 2.4%); the drop maps are doc/images
-  `ir_vdd.png` and `ir_vdd_ch1.png`.
+  items, run `wire_port_trial`).
+- Port skew: every port register within 29.8, 30.8 and 32.0 ps of the mean at SS, TT and FF (run
+  `wire_port_trial`), at least 23 ps inside sign-off's rule.
+- Static drop within the limit on all three nets in run `eco_slew40` (`VDD` 1.445%, `VDD_CH1`
+  2.361%, `VSS` 2.3993% at peak, against 2.4%); the drop maps are doc/images `ir_vdd.png` and
+  `ir_vdd_ch1.png`. `VSS` misses in run `wire_port_trial` (open, below).
 - Views (`make views`): GDS, LEF, Liberty at SS and FF in sessions of their own, netlist, SPEF, SDC by
   mode, UPF and both drop maps.
-- The project's own checks pass on the final database: reset state, scan shift through all 8 chains, clamps (609 nets), X-propagation after a rail loss, SLVT share (14.8%) and utilization (54.6%); each fails on its bad input
-  (doc/checks.rst).
+- The project's own checks pass on the final database of run `wire_port_trial`: reset state, scan
+  shift through all 8 chains, clamps, X-propagation after a rail loss (all 180 requests answered, 94
+  on channel 0 after the loss), SLVT share (14.9%) and utilization (54.8%); each fails on its bad
+  input (doc/checks.rst). The clock skew and insertion check came after that run.
 
-Open, in signoff/pending with their figures:
+Open, in signoff/pending with their figures (run `wire_port_trial` unless named):
 
-- Slew: 18, 20 and 26 pins over the Liberty limit at SS, TT and FF (worst 333.3 ps at SS and
-  364.3 ps at FF, against 320 ps), all loads of one net in the channel 1 command output: 35 NOR2 and
-  AO21 inputs behind a BUFx16f repeater, where the wire sets the slew. The repair estimated it under
-  60% of the limit; a fanout limit for the ECO's repair, or a split of that net, is the next step.
-- Port skew: 2 of 3,344 port registers of the channel 1 read buffer arrive 58.4 ps after the mean
-  at SS, against 55.55 ps. The ECO's route from guides lays the clock wires again, and these moved
-  by about 3 ps; a useful-skew swap of their leaf clock buffer, checked for setup and hold, is the
-  next step.
-- Four mutants survive the mutants check, which passes its bars. `test=ch1_offline` catches
-  mutant 16 since run `mutant_tests_signoff`. The other four read as unreachable from the ports,
-  by a reading of the RTL that is not a proof (run record "Run: bench tests for the surviving
-  mutants").
-- `make signoff` has not run from an empty build folder since the threshold-voltage stage and the
-  40% slew margin came in; run `signoff_make_clean` did so for the flow before them.
+- Slew: 28 pins over the Liberty limit at SS, TT and FF (worst 358.0, 363.8 and 376.1 ps, against
+  320 ps), all loads of one net in the channel 1 read buffer behind a BUFx16f repeater that the ECO's
+  repair put in, 53 um across. The repair estimates its own nets from placement, and the 40% margin
+  did not cover this one (run `eco_slew40` had another such net). A bound on the length or fanout of
+  the nets that the ECO's repair leaves behind a repeater is the next step.
+- Clock slew: one strip register at 107.8 ps at TT (at most 60) on a leaf buffer 115 um west of it.
+  The clock tree step now moves registers further than 40 um from their leaf buffer, which a trial
+  on that run's tree database did for this register; not yet through the flow.
+- Static drop on `VSS`: 2.4063% at peak on the grid before run `ir_margin`. That run's grid, now in
+  the flow, gave every rail at most 1.891% in a trial on the cells of run `eco_slew40` (its straps
+  overlapped signal wires there, and it has not been routed, checked by DRC or LVS).
+- Mutants: 3 and 6 are proved equivalent at the ports from reset (`make mutant-proofs`, outside CI;
+  mutant 3 under the assumption that every release names a tracker entry), and 18 and 97 are open
+  (runs/mutant_proofs.rst). The mutants check passes its bars with all four.
+- `make signoff` of one commit with all of these fixes has not run yet; run `wire_port_trial` ran
+  from an empty build folder on commit fedaac8.
 - `signoff` is the project's sign-off command and a required tool. Nothing is signed off.
