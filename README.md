@@ -145,6 +145,11 @@ Open, in signoff/pending with their figures (run `wire_port_trial` unless named)
 - Mutants: 3 and 6 are proved equivalent at the ports from reset (`make mutant-proofs`, outside CI;
   mutant 3 under the assumption that every release names a tracker entry), and 18 and 97 are open
   (runs/mutant_proofs.rst). The mutants check passes its bars with all four.
+- Clock tree check (`make clock-tree-check`, run on the final database of `wire_port_trial` after
+  that run): PD_CH1's registers spread up to +68.5 ps from their mean at SS (at most 55.55), on
+  channel 1 leaves along the region's west edge that came out about 44 ps later routed than at the
+  tree's estimate. PD_TOP (skew 79.8 ps at SS, insertion 338.6 to 418.4 ps), `hclk` and the macros
+  pass; both domains together spread over 144.0 ps at SS (reported).
 - `make signoff` of one commit with all of these fixes has not run yet; run `wire_port_trial` ran
   from an empty build folder on commit fedaac8.
 - `signoff` is the project's sign-off command and a required tool. Nothing is signed off.
