@@ -12,6 +12,7 @@ include $(sort $(wildcard mk/*.mk))
 
 help:
 	@echo "make model      Murphi protocol models (outside CI)"
+	@echo "make mutant-proofs  equivalence proofs of surviving mutants (outside CI)"
 	@echo "make vectors    regenerate the reference model's test vectors and compare"
 	@echo "make bench      signoff lock, design and bench checks"
 	@echo "make synth      synthesis"
