@@ -46,7 +46,7 @@ figures rest on the typical-only SRAM timing and are estimates.
 | Die area | at most 54,650 um2 | 54,628 um2 (266.22 x 205.20 um) | `wire_port_trial` |
 | Bench coverage | 90% | 99.8% of lines, 99.6% of branches (sign-off's coverage check) | `eco_slew40` |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `mutant_tests_signoff` |
-| CI time | about 20 minutes | 18 min 4 s on a clean clone of commit 8f85089 with an empty HOME, 62 s of it the legalization that the floorplan check reads | `.ci/run` |
+| CI time | about 20 minutes | 21 min 11 s on a clean clone of commit 45aa62f with an empty HOME (20 min 33 s on db44eeb beside a sign-off run), about a minute of it the legalization that the floorplan check reads | `.ci/run` |
 
 ## Using it
 
