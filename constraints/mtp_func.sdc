@@ -103,9 +103,9 @@ set request_sync [get_pins u_csr/u_req_sync/*/D]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
-# Address, write flag and write data stay put while the request is high, and the core domain takes
-# them only once it has seen the synchronized request
-set request_capture [get_cells {u_csr/address_q* u_csr/write_q* u_csr/wdata_q*}]
+# Tag, address, write flag and write data stay put while the request is high, and the core domain
+# takes them only once it has seen the synchronized request
+set request_capture [get_cells {u_csr/tag_q* u_csr/address_q* u_csr/write_q* u_csr/wdata_q*}]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to $request_capture
 set_false_path -hold -from [get_clocks hclk] -to $request_capture
 
@@ -114,13 +114,14 @@ set acknowledge_sync [get_pins u_ahb/u_ack_sync/*/D]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
-# Read data and error stay put while the acknowledge is high, and the slave takes them only once it
-# has seen the synchronized acknowledge
-set held_answer [get_cells {u_csr/ack_rdata* u_csr/ack_error*}]
+# Tag and read data are loaded only for a new request, so they stay put from before the acknowledge
+# rises until the slave has lowered the request, and the slave takes them only on the synchronized
+# acknowledge
+set held_answer [get_cells {u_csr/ack_rdata* u_csr/ack_tag*}]
 set_max_delay 1111 -ignore_clock_latency -from $held_answer -to [get_clocks hclk]
 set_false_path -hold -from $held_answer -to [get_clocks hclk]
 
-# The core reset state reaches the slave through a synchronizer, so that an access during a core
+# The core's readiness reaches the slave through a synchronizer, so that an access during a core
 # reset ends with an error
 set core_reset_sync [get_pins u_ahb/u_core_sync/*/D]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $core_reset_sync

@@ -23,10 +23,10 @@ set_false_path -hold -from $core_registers -to $fabric_registers
 set_false_path -hold -from $fabric_registers -to $core_registers
 
 # Test controls
-# Hold test_mode and scan_en high for shift. test_mode opens the clock gates, bypasses the reset
-# synchronizers and releases the channel 1 clamps, and scan_en selects the chains.
+# Hold test_mode high. It opens the clock gates, bypasses the reset synchronizers and releases the
+# channel 1 clamps. scan_en stays free with the port budget below, so that its paths to the scan
+# enables of every scan flop, of both clocks, are timed on the shift clocks.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # pwr_ch1_good comes from the board regulator with no clock, in shift as in operation, and enters
 # through a two-flop synchronizer. Bound it by one core period and cut hold, as in the functional mode.

@@ -130,6 +130,103 @@ set_dont_use [mtp::setting DONT_USE_CELLS]
 mtp::delay_reset_pins
 repair_design -slew_margin [mtp::setting MTP_ECO_SLEW_MARGIN] -verbose
 repair_timing -setup_margin [mtp::setting MTP_ECO_SETUP_MARGIN] -hold_margin [mtp::setting HOLD_SLACK_MARGIN] -repair_tns 100 -verbose
+
+# Split the loads of new repeaters
+# The resizer estimates a net that it makes from placement. Its BUFx16f repeaters with 23 to 35 loads
+# over 48 to 84 um read up to 376 ps of routed slew against 320, past any margin that its estimate
+# allows (runs vt_first and wire_port_trial). A new driver with more loads than the limit keeps the
+# group nearest to it, and every other group, taken in order along the net's longer side, gets a
+# buffer of its own at its centre.
+set fanout_limit [mtp::setting MTP_ECO_REPEATER_FANOUT]
+set split_master [[ord::get_db] findMaster [mtp::setting MTP_ECO_SPLIT_BUFFER]]
+if {$split_master eq "NULL"} {
+  utl::error FLW 1030 "No cell [mtp::setting MTP_ECO_SPLIT_BUFFER] for splitting repeater nets."
+}
+set split_nets 0
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= $fanout_limit} {
+    continue
+  }
+
+  # Order the loads along the longer side and cut them into even groups
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $loads]
+  set groups [expr {($count + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set centres {}
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    lappend centres [list $group $cx $cy]
+  }
+
+  # Keep the group nearest the driver on its net
+  lassign [$output getAvgXY] found dx dy
+  if {!$found} {
+    lassign [$inst getLocation] dx dy
+  }
+  set nearest 0
+  set best -1
+  for {set index 0} {$index < [llength $centres]} {incr index} {
+    lassign [lindex $centres $index] group cx cy
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+  for {set index 0} {$index < [llength $centres]} {incr index} {
+    if {$index == $nearest} {
+      continue
+    }
+    lassign [lindex $centres $index] group cx cy
+    set name "[$inst getName]_split$index"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    $buffer setSourceType TIMING
+    set group_net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    $buffer setLocation [expr {$cx - [$split_master getWidth] / 2}] [expr {$cy - [$split_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+  incr split_nets
+}
+utl::info FLW 1031 "Split $split_nets repeater nets over $fanout_limit loads with $split_buffers buffers."
 set_placement_padding -global -left [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT] \
   -right [mtp::setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT]
 

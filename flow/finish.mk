@@ -36,6 +36,13 @@ export MTP_ECO_SETUP_MARGIN = 20
 # the repair's estimate, so the margin is 40%.
 export MTP_ECO_SLEW_MARGIN = 40
 
+# ECO: loads of a net that the ECO's repair drives from a new cell, at most, and the buffer that takes
+# each further group. In runs vt_first and wire_port_trial the slew misses left after the ECO were all
+# on new BUFx16f nets with 23 to 35 loads over 48 to 84 um. A limit of 12 cuts the worst of them into
+# groups that span about a third of its length.
+export MTP_ECO_REPEATER_FANOUT = 12
+export MTP_ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
+
 # ECO: port registers further than this from the mean clock arrival at SS or FF on the extracted
 # routed database get their leaves moved once more, early and late side in ps. The ECO's route moved
 # these registers by about 3 ps (run eco_slew40), so 44 ps keeps them inside 50.5 ps, 5 ps within

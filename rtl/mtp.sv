@@ -182,6 +182,7 @@ module mtp #(
   logic [2:0]                   err_alloc;
   logic [15:0]                  err_alloc_tag;
   logic                         err_cleanup;
+  logic [7:0]                   err_cleanup_count;
   logic [15:0]                  err_cleanup_tag;
 
   // Events toward the tracker
@@ -267,12 +268,14 @@ module mtp #(
 
   // Registers
   logic                         ahb_req;
+  logic                         ahb_req_tag;
   logic [9:0]                   ahb_req_address;
   logic                         ahb_req_write;
   logic [31:0]                  ahb_req_wdata;
   logic                         ahb_ack;
+  logic                         ahb_ack_tag;
   logic [31:0]                  ahb_ack_rdata;
-  logic                         ahb_ack_error;
+  logic                         ahb_core_ready;
   logic                         ch1_enable;
   logic [7:0]                   devload_t1;
   logic [7:0]                   devload_t2;
@@ -437,8 +440,9 @@ module mtp #(
     .ch1_count       (ch1_count),
     .err_alloc       (err_alloc),
     .err_alloc_tag   (err_alloc_tag),
-    .err_cleanup     (err_cleanup),
-    .err_cleanup_tag (err_cleanup_tag)
+    .err_cleanup       (err_cleanup),
+    .err_cleanup_count (err_cleanup_count),
+    .err_cleanup_tag   (err_cleanup_tag)
   );
 
   // Channel 0
@@ -741,14 +745,15 @@ module mtp #(
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
-    .core_rst_n    (core_rst_n),
+    .core_ready    (ahb_core_ready),
     .req           (ahb_req),
+    .req_tag       (ahb_req_tag),
     .req_address   (ahb_req_address),
     .req_write     (ahb_req_write),
     .req_wdata     (ahb_req_wdata),
     .ack           (ahb_ack),
-    .ack_rdata     (ahb_ack_rdata),
-    .ack_error     (ahb_ack_error)
+    .ack_tag       (ahb_ack_tag),
+    .ack_rdata     (ahb_ack_rdata)
   );
 
   // Registers on the core clock
@@ -758,12 +763,14 @@ module mtp #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .ahb_req         (ahb_req),
+    .ahb_tag         (ahb_req_tag),
     .ahb_address     (ahb_req_address),
     .ahb_write       (ahb_req_write),
     .ahb_wdata       (ahb_req_wdata),
     .ack             (ahb_ack),
+    .ack_tag         (ahb_ack_tag),
     .ack_rdata       (ahb_ack_rdata),
-    .ack_error       (ahb_ack_error),
+    .ready           (ahb_core_ready),
     .ch1_state       (ch1_state),
     .ch1_good        (ch1_good),
     .ch1_count       (ch1_count),
@@ -771,8 +778,9 @@ module mtp #(
     .rail_lost       (rail_lost),
     .err_alloc       (err_alloc),
     .err_alloc_tag   (err_alloc_tag),
-    .err_cleanup     (err_cleanup),
-    .err_cleanup_tag (err_cleanup_tag),
+    .err_cleanup       (err_cleanup),
+    .err_cleanup_count (err_cleanup_count),
+    .err_cleanup_tag   (err_cleanup_tag),
     .err_return      (err_return),
     .err_beat        (err_beat),
     .err_beat_tag    (err_beat_tag),

@@ -17,19 +17,20 @@ module mtp_ahb_slave (
   output logic [31:0] ahb_hrdata,
   output logic        ahb_hresp,
 
-  // Core reset state, asynchronous
-  input  logic        core_rst_n,
+  // Core readiness, from the core clock domain
+  input  logic        core_ready,
 
   // Request toward the core domain, held while req is high
   output logic        req,
+  output logic        req_tag,
   output logic [9:0]  req_address,
   output logic        req_write,
   output logic [31:0] req_wdata,
 
-  // Acknowledge from the core domain; data and error held while ack is high
+  // Acknowledge from the core domain; tag and data held while ack is high
   input  logic        ack,
-  input  logic [31:0] ack_rdata,
-  input  logic        ack_error
+  input  logic        ack_tag,
+  input  logic [31:0] ack_rdata
 );
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
@@ -42,6 +43,7 @@ module mtp_ahb_slave (
   logic        hresp_q;
   logic [31:0] hrdata_q;
   logic        req_q;
+  logic        tag_q;
   logic [9:0]  address_q;
   logic        write_q;
   logic [31:0] wdata_q;
@@ -49,6 +51,8 @@ module mtp_ahb_slave (
   logic        core_alive;
   logic        start;
   logic        size_ok;
+  logic        issue;
+  logic        take;
 
   // Synchronize the acknowledge and the core reset state
   mtp_sync u_ack_sync (
@@ -59,15 +63,30 @@ module mtp_ahb_slave (
 
   mtp_sync u_core_sync (
     .clk (hclk),
-    .d   (core_rst_n),
+    .d   (core_ready),
     .q   (core_alive)
   );
 
   assign start = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign size_ok = ahb_hsize == 3'b010;
 
-  // Transfer sequence. A request is raised only while the acknowledge of the last one is low,
-  // which keeps the four-phase handshake in step after either reset.
+  // An answer is taken only when it carries the tag of the request that waits for it. An
+  // acknowledge left over from a request that a reset cut carries the other tag, and the request
+  // is lowered until that acknowledge falls.
+  assign issue = core_alive & (((state_q == STATE_IDLE) & start & size_ok & ~ahb_hwrite) | (state_q == STATE_WDATA));
+  assign take = (state_q == STATE_WAIT) & core_alive & req_q & ack_sync & (ack_tag == tag_q);
+
+  // Give each request a new tag. The tag survives a fabric reset, so that a new request never
+  // matches the answer to one that the reset cut, and starts from 0 while the core is not ready.
+  always_ff @(posedge hclk) begin
+    if (~core_alive) begin
+      tag_q <= 1'b0;
+    end else if (rst_n & issue) begin
+      tag_q <= ~tag_q;
+    end
+  end
+
+  // Transfer sequence
   always_ff @(posedge hclk) begin
     if (~rst_n) begin
       state_q <= STATE_IDLE;
@@ -108,17 +127,14 @@ module mtp_ahb_slave (
             state_q <= STATE_ERROR;
             hresp_q <= 1'b1;
             req_q <= 1'b0;
-          end else if (req_q & ack_sync) begin
+          end else if (take) begin
             req_q <= 1'b0;
             hrdata_q <= ack_rdata;
-            if (ack_error) begin
-              state_q <= STATE_ERROR;
-              hresp_q <= 1'b1;
-            end else begin
-              state_q <= STATE_IDLE;
-              hreadyout_q <= 1'b1;
-            end
-          end else if (~ack_sync) begin
+            state_q <= STATE_IDLE;
+            hreadyout_q <= 1'b1;
+          end else if (ack_sync) begin
+            req_q <= 1'b0;
+          end else begin
             req_q <= 1'b1;
           end
         end
@@ -142,6 +158,7 @@ module mtp_ahb_slave (
   end
 
   assign req = req_q;
+  assign req_tag = tag_q;
   assign req_address = address_q;
   assign req_write = write_q;
   assign req_wdata = wdata_q;

@@ -10,14 +10,16 @@ module mtp_csr
 
   // Request from the AHB slave, held while ahb_req is high
   input  logic        ahb_req,
+  input  logic        ahb_tag,
   input  logic [9:0]  ahb_address,
   input  logic        ahb_write,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] ahb_wdata,
   // verilator lint_on UNUSEDSIGNAL
   output logic        ack,
+  output logic        ack_tag,
   output logic [31:0] ack_rdata,
-  output logic        ack_error,
+  output logic        ready,
 
   // Status
   input  logic [1:0]  ch1_state,
@@ -30,6 +32,7 @@ module mtp_csr
   input  logic [2:0]  err_alloc,
   input  logic [15:0] err_alloc_tag,
   input  logic        err_cleanup,
+  input  logic [7:0]  err_cleanup_count,
   input  logic [15:0] err_cleanup_tag,
   input  logic [1:0]  err_return,
   input  logic        err_beat,
@@ -67,8 +70,10 @@ module mtp_csr
   logic                  req_sync;
   logic [1:0]            access_q;
   logic                  ack_q;
-  logic                  ack_error_q;
+  logic                  ack_tag_q;
   logic [31:0]           ack_rdata_q;
+  logic                  ready_q;
+  logic                  tag_q;
   logic [9:0]            address_q;
   logic                  write_q;
   logic [23:0]           wdata_q;
@@ -95,6 +100,7 @@ module mtp_csr
   logic [2:0]            alloc_q;
   logic [15:0]           alloc_tag_q;
   logic                  cleanup_q;
+  logic [7:0]            cleanup_count_q;
   logic [15:0]           cleanup_tag_q;
   logic                  lost_q;
   logic [1:0]            return_q;
@@ -104,7 +110,7 @@ module mtp_csr
   logic [ERR_BITS-1:0]   status_kept;
   logic [3:0]            event_code;
   logic [15:0]           event_tag;
-  logic [3:0]            event_count;
+  logic [7:0]            event_count;
   logic [16:0]           count_sum;
 
   // Synchronize the request
@@ -114,17 +120,21 @@ module mtp_csr
     .q   (req_sync)
   );
 
-  // Access sequence. After reset a request already high is stale, because the core reset met it
-  // in flight, so it is answered with an error.
+  // Access sequence. After reset a request already high is one that the reset met, and the core
+  // stays not ready until it falls, so that the slave sees the reset and ends that access with an
+  // error however short the reset was.
   always_ff @(posedge clk) begin
     if (~rst_n) begin
       access_q <= ACCESS_SETTLE;
       ack_q <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       case (access_q)
         ACCESS_SETTLE: begin
-          access_q <= req_sync ? ACCESS_ACK : ACCESS_IDLE;
-          ack_q <= req_sync;
+          if (~req_sync) begin
+            access_q <= ACCESS_IDLE;
+            ready_q <= 1'b1;
+          end
         end
         ACCESS_IDLE: begin
           if (req_sync) begin
@@ -149,25 +159,25 @@ module mtp_csr
   always_ff @(posedge clk) begin
     if ((access_q == ACCESS_IDLE) & req_sync) begin
       address_q <= ahb_address;
+      tag_q <= ahb_tag;
       write_q <= ahb_write;
       wdata_q <= ahb_wdata[23:0];
     end
   end
 
-  // Answer; the data stays put while the acknowledge crosses
+  // Load the answer for a new request only. It has no reset, so that a core reset never changes a
+  // word that the slave may still take.
   always_ff @(posedge clk) begin
-    if (access_q == ACCESS_SETTLE) begin
-      ack_error_q <= 1'b1;
-      ack_rdata_q <= '0;
-    end else if (access_q == ACCESS_DO) begin
-      ack_error_q <= 1'b0;
+    if (access_q == ACCESS_DO) begin
+      ack_tag_q <= tag_q;
       ack_rdata_q <= read_data;
     end
   end
 
   assign ack = ack_q;
+  assign ack_tag = ack_tag_q;
   assign ack_rdata = ack_rdata_q;
-  assign ack_error = ack_error_q;
+  assign ready = ready_q;
 
   // Decode
   assign do_write = (access_q == ACCESS_DO) & write_q;
@@ -260,6 +270,7 @@ module mtp_csr
       alloc_q <= '0;
       alloc_tag_q <= '0;
       cleanup_q <= 1'b0;
+      cleanup_count_q <= '0;
       cleanup_tag_q <= '0;
       lost_q <= 1'b0;
       return_q <= '0;
@@ -269,6 +280,7 @@ module mtp_csr
       alloc_q <= err_alloc;
       alloc_tag_q <= err_alloc_tag;
       cleanup_q <= err_cleanup;
+      cleanup_count_q <= err_cleanup_count;
       cleanup_tag_q <= err_cleanup_tag;
       lost_q <= rail_lost;
       return_q <= err_return;
@@ -286,7 +298,8 @@ module mtp_csr
   assign event_bits[ERR_CH1_RETURN] = return_q[1];
   assign event_bits[ERR_BEAT_ORDER] = beat_q;
 
-  // Lowest event of the cycle, its tag, and the number of events
+  // Lowest event of the cycle, its tag, and the number of errors. Bit 4 counts each write that the
+  // clean-up completes and a write made local at its allocation, which can meet in one cycle.
   always_comb begin
     event_code = '0;
     event_count = '0;
@@ -294,8 +307,11 @@ module mtp_csr
       if (event_bits[k]) begin
         event_code = 4'(k + 1);
       end
-      event_count = event_count + 4'(event_bits[k]);
+      if (k != ERR_CH1_WRITE_LOST) begin
+        event_count = event_count + 8'(event_bits[k]);
+      end
     end
+    event_count = event_count + cleanup_count_q + 8'(alloc_q == 3'(ERR_CH1_WRITE_LOST + 1));
     case (event_code)
       4'(ERR_DECODE_MISS + 1),
       4'(ERR_UNSUPPORTED + 1),

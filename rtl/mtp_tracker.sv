@@ -52,6 +52,7 @@ module mtp_tracker #(
   output logic [2:0]                    err_alloc,
   output logic [15:0]                   err_alloc_tag,
   output logic                          err_cleanup,
+  output logic [7:0]                    err_cleanup_count,
   output logic [15:0]                   err_cleanup_tag
 );
 
@@ -125,6 +126,8 @@ module mtp_tracker #(
   logic               cleanup_found;
   logic [TID_W-1:0]   cleanup_first;
   logic               cleanup_pending;
+  logic [ENTRIES-1:0] cleanup_writes_q;
+  logic [7:0]         cleanup_writes;
   logic [TID_W-1:0]   cleanup_entry;
 
   assign entry_used = state_chan | state_ndrq | state_ndrs | state_ldrq | state_drss;
@@ -360,11 +363,21 @@ module mtp_tracker #(
     .index   (cleanup_first)
   );
 
+  // Count the writes of a clean-up from the registered set
+  always_comb begin
+    cleanup_writes = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      cleanup_writes = cleanup_writes + 8'(cleanup_writes_q[entry]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_alloc <= '0;
       cleanup_pending <= 1'b0;
+      cleanup_writes_q <= '0;
       err_cleanup <= 1'b0;
+      err_cleanup_count <= '0;
     end else begin
       if (!allocate) begin
         err_alloc <= '0;
@@ -377,7 +390,9 @@ module mtp_tracker #(
       end
 
       cleanup_pending <= cleanup_found;
+      cleanup_writes_q <= cleanup_write;
       err_cleanup <= cleanup_pending;
+      err_cleanup_count <= cleanup_writes;
     end
   end
 

@@ -70,18 +70,18 @@ reason = "the acknowledge is a level held until the request falls, and enters th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rst_core/u_stage2"]
-reason = "the core reset state enters the hclk domain through u_ahb.u_core_sync, so that an access during a core reset ends with an error"
+from = ["u_csr/ready"]
+reason = "the core's readiness is a level that stays low from a core reset until the request falls, and enters the hclk domain through u_ahb.u_core_sync, so that an access met by a core reset ends with an error"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb/req_address", "u_ahb/req_write", "u_ahb/req_wdata"]
-reason = "address, write flag and write data are held while the request is high, and u_csr loads them only on the synchronized request"
+from = ["u_ahb/req_tag", "u_ahb/req_address", "u_ahb/req_write", "u_ahb/req_wdata"]
+reason = "tag, address, write flag and write data are held while the request is high, and u_csr loads them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr/ack_rdata", "u_csr/ack_error"]
-reason = "read data and error are held while the acknowledge is high, and u_ahb loads them only on the synchronized acknowledge"
+from = ["u_csr/ack_tag", "u_csr/ack_rdata"]
+reason = "tag and read data are loaded only for a new request and held until the request falls, and u_ahb loads them only on the synchronized acknowledge"
 
 # Scan
 [[inserted]]
