@@ -33,9 +33,10 @@ than that can let unknown values through the clamps before they close.
 
 ``VDD_CH1`` feeds only the channel 1 region. Every signal from the region to the rest of the block
 passes an AND clamp in always-on rows, and every clamp output is 0 while channel 1 is isolated, so the
-``ch1_cmd_*`` outputs read 0 (no command) and the read-return path of channel 1 is idle. ``ch1_rd_ready``
-is low and ``ch1_reset`` high in that state. The block has no level shifters: both rails run at the
-same voltage.
+read-return path of channel 1 is idle. The ``ch1_cmd_*`` ports come from an always-on port register
+after the clamps, so ``ch1_cmd_valid`` reads 0 in that state and the other ``ch1_cmd_*`` outputs are
+free while it is low. ``ch1_reset`` is high in that state, and ``ch1_rd_ready`` low from one edge
+after isolation is set. The block has no level shifters: both rails run at the same voltage.
 
 Clocks and resets
 -----------------

@@ -68,7 +68,11 @@ m2s_rwd_address          in     46     HPA[51:6]
 m2s_rwd_data             in     256    Bytes 0 to 31 of the line on beat 0, 32 to 63 on beat 1
 m2s_rwd_byte_en          in     32     Byte enables of this beat (MemWrPtl only)
 m2s_rwd_poison           in     1      Poison; the line is poisoned if either beat has it set
-m2s_rwd_beat             in     1      0 or 1
+m2s_rwd_beat             in     1      0 or 1. The position of a transfer decides its beat,
+                                       and a beat field that disagrees only sets ERR_STATUS
+                                       bit 7. The link must never send one, because the
+                                       writes after it stay paired by position until a core
+                                       reset.
 =======================  =====  =====  =======================================================
 
 Link responses (S2M NDR and DRS)
@@ -87,7 +91,8 @@ s2m_drs_ready            in     1
 s2m_drs_opcode           out    3      Always MemData (000)
 s2m_drs_tag              out    16
 s2m_drs_data             out    256    Bytes 0 to 31 of the line on beat 0, 32 to 63 on beat 1
-s2m_drs_poison           out    1
+s2m_drs_poison           out    1      Poison of this beat as the DRAM returned it; the line
+                                       is poisoned if either beat has it set
 s2m_drs_devload          out    2
 s2m_drs_beat             out    1      Beat 0 is always followed by beat 1 of the same line, with
                                        no other DRS transfer between them
@@ -119,8 +124,12 @@ chN_cmd_byte_en          out    32     Byte enables of this transfer, 0 on a rea
 chN_cmd_poison           out    1      Write: store the line as poisoned
 chN_cmd_last             out    1      Last transfer of the command
 chN_rd_valid             in     1
-chN_rd_ready             out    1      High except in core reset and, for channel 1, while the channel
-                                       is not on
+chN_rd_ready             out    1      Rises one edge after the link readies when the core
+                                       leaves reset. ``ch1_rd_ready`` follows ``ch1_reset``
+                                       inverted and one edge late, so it is low for one cycle
+                                       after channel 1 turns ON and high for one cycle after
+                                       isolation is set. A return taken in that high cycle is
+                                       dropped.
 chN_rd_slot              in     6      Slot from the read command
 chN_rd_data              in     256    Beat 0: bytes 0 to 31, beat 1: bytes 32 to 63
 chN_rd_poison            in     1
@@ -174,6 +183,8 @@ RwD        other   Unsupported: both beats taken and dropped, NDR Cmp, error log
 
 Every request gets exactly one response: reads and MemRdData two DRS beats, all others one NDR. The
 NDR of a write is sent once its second command transfer has been accepted by the DRAM controller.
+A write that does not reach DRAM (unsupported opcode, decode miss, channel 1 not on) or that the
+rail-loss clean-up completes may be answered before its beat 1 is taken.
 
 Address decode
 --------------
@@ -213,14 +224,22 @@ Req and RwD to one line accepted in one cycle    The order between them is free.
 Requests to different lines                      Responses may come in any order.
 Tracker bank full, or no queue credit            The request and every later one wait. Nothing is dropped.
 Release and lookup of one line in one cycle      The lookup still sees the entry and waits one more cycle.
-Write-buffer fill against write-data read        The fill goes first and the read waits. Both complete.
+Write-buffer fill against write-data read        A fill of either beat holds back every write of that
+                                                 channel for its cycle, and a read may be picked in that
+                                                 cycle. Both complete.
 Read-return fill against drain to the link       The fill goes first. ``chN_rd_ready`` never falls for it.
 Late beat 1 of a write                           It is taken and stored even while the tracker is stalled,
                                                  so a later read of the line cannot block it. The write
                                                  is scheduled only once both beats are stored.
-Oldest queued request against row hits           A scheduler issues row hits oldest first. After the oldest
-                                                 request has been passed over 8 times while it could issue,
-                                                 it issues next.
+Oldest queued request against row hits           A scheduler issues row hits oldest first. The order ranks
+                                                 the reads while a read-return slot is free, and the writes
+                                                 with both beats stored in a cycle with no fill. After the
+                                                 oldest request has been passed over 8 times while it could
+                                                 issue, it issues next.
+Commands while ``chN_cmd_ready`` is low          Up to three commands wait past the pick and keep their
+                                                 order, because the output register holds one command and
+                                                 the port register two transfers (a write is two). The
+                                                 row-hit order applies to the requests still in the queue.
 Decode miss to a line in the tracker             Decode misses are held like any request. All misses share
                                                  one key, so they are answered one at a time.
 ==============================================  ===============================================================
@@ -239,7 +258,8 @@ DevLoad
 Each NDR and DRS carries DevLoad from the tracker occupancy (entries in use) as it was when the
 response entered the block's output register, at most two cycles before it is presented:
 Light (00) below ``T1``, Optimal (01) below ``T2``, Moderate (10) below ``T3`` and Severe (11) from
-``T3``.
+``T3``. The first level of this list whose threshold the occupancy is below applies, also when the
+thresholds are out of order.
 
 Channel 1 power
 ---------------
@@ -301,8 +321,10 @@ Event                       Behaviour
                             transfer is taken. A register write that had already been passed to the core
                             side may or may not take effect. Link traffic is not affected.
 ``hresetn`` rises           The slave takes a transfer from the third ``hclk`` edge after.
-AHB access in core reset    Ends with an ERROR response, also when the core reset starts during the
-                            access.
+AHB access in core reset    An access in core reset, or met by one, ends with an ERROR response. An
+                            access whose answer the slave takes within two ``hclk`` periods and one
+                            ``clk`` period after the core reset starts may instead end with OKAY and
+                            its own read data (a write then has taken effect before the reset).
 ==========================  ==========================================================================
 
 Registers
@@ -322,20 +344,28 @@ Offset  Name          Access  Reset        Fields
 0x004   CH1_CTRL      RW      0x00000001   [0] enable: 1 to have channel 1 on, 0 to take it offline
 0x008   CH1_STATUS    RO      0            [1:0] state (0 OFF, 1 POWERING_UP, 2 ON, 3 GOING_OFF),
                                            [2] synchronized power-good, [15:8] channel 1 requests
+                                           (including those that the block completes itself)
                                            between decode and release (saturates at 255)
-0x00C   DEVLOAD       RW      0x0024180C   [7:0] T1, [15:8] T2, [23:16] T3; the reset values are a quarter,
-                                           half and three quarters of the 48 tracker entries
+0x00C   DEVLOAD       RW      see fields   [7:0] T1, [15:8] T2, [23:16] T3; the reset values are a quarter,
+                                           half and three quarters of ``TRACKER_ENTRIES``
+                                           (0x0024180C at 48)
 0x010   TRACKER       RO      0            [7:0] entries in use
 0x020   ERR_STATUS    RW1C    0            [0] decode miss, [1] unsupported opcode, [2] request completed
                                            because channel 1 was not on, [3] channel 1 rail lost,
                                            [4] write completed by rail-loss clean-up,
                                            [5] channel 0 read return to a slot not reserved or a beat
                                            received twice, [6] the same for channel 1,
-                                           [7] RwD beat field out of order
+                                           [7] RwD beat field out of order. A request logs one
+                                           error, the first that applies of decode miss,
+                                           unsupported opcode and channel 1 not on. An error in
+                                           the cycle of a clear stays set.
 0x024   ERR_FIRST     RO      0            [3:0] number of the first ERR_STATUS bit set since
                                            ERR_STATUS was last all clear, plus 1; [31:16] its request
-                                           tag where it has one
-0x028   ERR_COUNT     RO      0            [15:0] errors logged since reset, saturating
+                                           tag where it has one. It reads 0 while ERR_STATUS is all
+                                           clear.
+0x028   ERR_COUNT     RO      0            [15:0] errors logged since reset, saturating. Each write
+                                           that a rail-loss clean-up completes counts as one, so n
+                                           writes give n + 1 with the rail loss itself.
 0x100   HDM_BASE_i    RW      0            [23:0] HPA[51:28] of the range start; i = 0 to 3 at
         + 0x10 i                           0x100, 0x110, 0x120, 0x130
 0x104   HDM_LIMIT_i   RW      0            [23:0] HPA[51:28] of the range end, exclusive
