@@ -71,9 +71,12 @@ hclk     2.5 ns      port     fabric: AHB-Lite slave only
 =======  ==========  =======  ============================================================
 
 The two clocks are asynchronous. Three signals cross between them: the register request from
-``hclk`` to ``clk`` and the acknowledge back, each through a two-flop synchronizer, and the core
-reset state into ``hclk``. The address, write data and read data are held stable in registers while
-the request or acknowledge crosses. ``pwr_ch1_good`` enters the core domain through a two-flop
+``hclk`` to ``clk`` and the acknowledge back, each through a two-flop synchronizer, and the core's
+readiness into ``hclk``. The core is not ready from a core reset until the request falls. Each
+request carries a one-bit tag, and the slave takes only an answer with the tag of its own request,
+so an acknowledge left over from a request that a reset cut is never taken. The tag, address and
+write data are held stable in registers while the request crosses, and the answer's tag and read
+data from their load until the request falls. ``pwr_ch1_good`` enters the core domain through a two-flop
 synchronizer. Each crossing is bounded to one core period, 1.111 ns.
 
 The channel 1 clock comes from an always-on clock gate in ``u_ch1_power``, which is closed while
