@@ -1452,6 +1452,169 @@ module mtp_tb;
                      what, address, value, expected, mask));
   endtask
 
+  // AHB-Lite response rules at the slave ports. A transfer is in its data phase from the edge that
+  // takes its address phase until the edge with ahb_hreadyout high, and the slave must show ready
+  // and OKAY whenever none is.
+  localparam int AHB_WAIT_LIMIT = 32;
+
+  logic ahb_rules_armed;
+  logic ahb_in_data_phase;
+  logic ahb_error_first_seen;
+  int ahb_low_edges;
+  int ahb_longest_wait;
+
+  // Forget the transfer in progress when hresetn falls, even between two edges
+  always @(negedge hresetn) begin : ahb_rules_reset
+    ahb_rules_armed = 1'b1;
+    ahb_in_data_phase = 1'b0;
+    ahb_error_first_seen = 1'b0;
+    ahb_low_edges = 0;
+  end
+
+  always @(posedge hclk) begin : ahb_rules
+    if (ahb_rules_armed && hresetn !== 1'b1) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) rule_fail("ahb_hreadyout low or ahb_hresp high in fabric reset");
+      ahb_in_data_phase = 1'b0;
+      ahb_error_first_seen = 1'b0;
+      ahb_low_edges = 0;
+    end else if (ahb_rules_armed) begin
+      if ((ahb_hreadyout !== 1'b0 && ahb_hreadyout !== 1'b1) || (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1))
+        rule_fail("ahb_hreadyout or ahb_hresp is unknown outside fabric reset");
+      if (!ahb_in_data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        rule_fail("AHB slave not ready with OKAY while no transfer is in its data phase");
+      if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !ahb_error_first_seen)
+        rule_fail("AHB ERROR response with ahb_hreadyout high in its first cycle");
+      if (ahb_error_first_seen && (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b1))
+        rule_fail("AHB ERROR response not ended in its second cycle");
+      ahb_error_first_seen = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+      ahb_low_edges = ahb_hreadyout === 1'b1 ? 0 : ahb_low_edges + 1;
+      if (ahb_low_edges > ahb_longest_wait) ahb_longest_wait = ahb_low_edges;
+      if (ahb_low_edges == AHB_WAIT_LIMIT)
+        rule_fail($sformatf("ahb_hreadyout low for %0d hclk edges, so the bus hangs", AHB_WAIT_LIMIT));
+      if (ahb_hreadyout === 1'b1) ahb_in_data_phase = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+    end
+  end
+
+  // Pipelined master for sequences of back-to-back transfers. It drops the sequence as soon as
+  // hresetn falls, as a master on the same reset would, also for a pulse between two hclk edges.
+  localparam int SEQUENCE_LIMIT = 12;
+
+  ahb_step_t sequence_steps [SEQUENCE_LIMIT];
+  int sequence_length;
+  int sequence_outcome [SEQUENCE_LIMIT];
+  logic [31:0] sequence_rdata [SEQUENCE_LIMIT];
+  logic sequence_error_formed [SEQUENCE_LIMIT];
+  realtime sequence_taken_time [SEQUENCE_LIMIT];
+  logic sequence_active;
+  int sequence_issue;
+  int sequence_address_step;
+  int sequence_data_step;
+  int sequence_waits;
+  logic sequence_first_error;
+
+  function automatic void sequence_drop();
+    for (int step = 0; step < sequence_length; step++)
+      if (sequence_outcome[step] == STEP_PENDING) sequence_outcome[step] = STEP_ABORTED;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    sequence_address_step = -1;
+    sequence_data_step = -1;
+    sequence_active = 1'b0;
+  endfunction
+
+  always @(negedge hresetn) begin : sequence_abort
+    if (sequence_active) sequence_drop();
+  end
+
+  always @(posedge hclk) begin : sequence_master
+    int step;
+    if (sequence_active) begin
+      if (ahb_hreadyout === 1'b1) begin
+        // End the data phase in progress
+        step = sequence_data_step;
+        if (step >= 0) begin
+          sequence_rdata[step] = ahb_hrdata;
+          sequence_outcome[step] = ahb_hresp === 1'b1 ? STEP_ERROR : STEP_OKAY;
+          sequence_error_formed[step] = sequence_first_error;
+        end
+
+        // Start the data phase of the address phase taken at this edge
+        step = sequence_address_step;
+        sequence_data_step = step;
+        sequence_first_error = 1'b0;
+        sequence_waits = 0;
+        if (step >= 0) begin
+          sequence_taken_time[step] = $realtime;
+          ahb_hwdata <= sequence_steps[step].write ? sequence_steps[step].data : random32();
+        end
+
+        // Drive the next address phase
+        if (sequence_issue < sequence_length) begin
+          step = sequence_issue;
+          sequence_issue++;
+          sequence_address_step = step;
+          ahb_hsel <= 1'b1;
+          ahb_htrans <= 2'b10;
+          ahb_haddr <= sequence_steps[step].address;
+          ahb_hwrite <= sequence_steps[step].write;
+          ahb_hsize <= 3'b010;
+        end else begin
+          sequence_address_step = -1;
+          ahb_hsel <= 1'b0;
+          ahb_htrans <= 2'b00;
+        end
+        if (sequence_data_step < 0 && sequence_address_step < 0) sequence_active = 1'b0;
+      end else begin
+        sequence_first_error = ahb_hresp === 1'b1;
+        sequence_waits++;
+        if (sequence_waits > 400) begin
+          fail($sformatf("AHB access to 0x%03h in a sequence never completed",
+                         sequence_steps[sequence_data_step < 0 ? 0 : sequence_data_step].address));
+          sequence_drop();
+        end
+      end
+    end
+  end
+
+  // Hand the steps to the sequence master; it drives the first address phase at the next hclk edge
+  task automatic sequence_begin(input int length);
+    while (ahb_busy) @(posedge hclk);
+    ahb_busy = 1'b1;
+    sequence_length = length;
+    for (int step = 0; step < SEQUENCE_LIMIT; step++) begin
+      sequence_outcome[step] = STEP_PENDING;
+      sequence_rdata[step] = '0;
+      sequence_error_formed[step] = 1'b0;
+      sequence_taken_time[step] = -1.0;
+    end
+    sequence_issue = 0;
+    sequence_address_step = -1;
+    sequence_data_step = -1;
+    sequence_waits = 0;
+    sequence_first_error = 1'b0;
+    sequence_active = 1'b1;
+  endtask
+
+  task automatic sequence_finish();
+    wait (!sequence_active);
+    for (int step = 0; step < sequence_length; step++)
+      if (sequence_steps[step].write && sequence_outcome[step] == STEP_OKAY)
+        shadow_write({sequence_steps[step].address[11:2], 2'b00}, sequence_steps[step].data);
+    ahb_busy = 1'b0;
+  endtask
+
+  function automatic string step_text(input int step);
+    case (sequence_outcome[step])
+      STEP_OKAY: return $sformatf("OKAY 0x%08h", sequence_rdata[step]);
+      STEP_ERROR: begin
+        if (sequence_error_formed[step]) return "ERROR";
+        return "ERROR without its first cycle";
+      end
+      STEP_ABORTED: return "aborted";
+      default: return "pending";
+    endcase
+  endfunction
+
   // Traffic generation
 
   hdm_range_t traffic_ranges [4];
@@ -1713,6 +1876,63 @@ module mtp_tb;
     if (!error) fail($sformatf("%s: the AHB write did not end with ERROR", what));
     wait_ch1_on(what);
     register_expect(REG_DEVLOAD, DEVLOAD_RESET, 32'hFFFFFFFF, {what, ": DEVLOAD at its reset value"});
+  endtask
+
+  // Rising edges of both clocks, so that a planned reset edge can be kept off them
+  realtime clk_last_rise = 0.0;
+  realtime clk_rise_period = 1.0;
+  realtime hclk_last_rise = 0.0;
+  realtime hclk_rise_period = 1.0;
+
+  always @(posedge clk) begin : clk_edge_times
+    clk_rise_period = $realtime - clk_last_rise;
+    clk_last_rise = $realtime;
+  end
+
+  always @(posedge hclk) begin : hclk_edge_times
+    hclk_rise_period = $realtime - hclk_last_rise;
+    hclk_last_rise = $realtime;
+  end
+
+  function automatic logic near_rise(input realtime at, input realtime last_rise, input realtime period);
+    realtime phase;
+    phase = at - last_rise;
+    phase = phase - period * $floor(phase / period);
+    return phase < 0.03 || phase > period - 0.03;
+  endfunction
+
+  // Move a planned reset edge 70 ps later until it is at least 30 ps from every rising edge of
+  // clk and hclk. In a zero-delay simulation a reset that changes on an edge races the flops.
+  function automatic realtime off_edges(input realtime at);
+    for (int pass = 0; pass < 6; pass++) begin
+      if (near_rise(at, clk_last_rise, clk_rise_period) || near_rise(at, hclk_last_rise, hclk_rise_period))
+        at += 0.07;
+    end
+    return at;
+  endfunction
+
+  // Pulse hresetn low from start for width, both in ns of absolute time, and return the rise
+  task automatic fabric_reset_pulse(input realtime start, input realtime width, output realtime rise);
+    realtime fall;
+    fall = off_edges(start);
+    #(fall - $realtime);
+    hresetn = 1'b0;
+    rise = off_edges(fall + width);
+    #(rise - $realtime);
+    hresetn = 1'b1;
+  endtask
+
+  // Pulse rst_n the same way; the bench forgets its requests and register shadows as it falls
+  task automatic core_reset_pulse(input realtime start, input realtime width, output realtime rise);
+    realtime fall;
+    fall = off_edges(start);
+    #(fall - $realtime);
+    rst_n = 1'b0;
+    scoreboard_reset();
+    reset_shadows();
+    rise = off_edges(fall + width);
+    #(rise - $realtime);
+    rst_n = 1'b1;
   endtask
 
   // Tests
@@ -2659,6 +2879,65 @@ module mtp_tb;
     wait_idle(3000, "traffic after the rail loss");
   endtask
 
+  // Rail loss with channel 1 writes held by ch1_cmd_ready low, and one more channel 1 write sent
+  // late_cycles after the writes are counted (none when negative), which lands from before the cut
+  // to after it. Every channel 1 write then ends with a logged error, whichever way the block
+  // completes it, so ERR_COUNT rises by one for the rail loss and one for each write.
+  int rail_case;
+
+  task automatic rail_loss_error_count(input int writes, input int late_cycles);
+    int count_before;
+    int count_after;
+    int expected;
+    logic [31:0] status;
+    string what;
+    if (writes == 1) what = "rail loss with one held channel 1 write";
+    else what = $sformatf("rail loss with %0d held channel 1 writes", writes);
+    if (late_cycles >= 0 && late_cycles < 6) what = $sformatf("%s and one sent %0d cycle(s) before the cut", what, 6 - late_cycles);
+    if (late_cycles == 6) what = {what, " and one sent in the cycle of the cut"};
+    if (late_cycles > 6) what = $sformatf("%s and one sent %0d cycle(s) after the cut", what, late_cycles - 6);
+    all_ready();
+    register_write(REG_ERR_STATUS, 32'hFF);
+    channel_hold_low[1] = 1'b1;
+    for (int index = 0; index < writes; index++)
+      send(make_write(line_address(2, 1'b1, 5'(index), 100 + rail_case, 5'(index)), MEM_WR, '1, 2'b00));
+    wait_cycles(40);
+    read_error_count(count_before);
+    fork
+      begin
+        if (late_cycles >= 0) begin
+          wait_cycles(late_cycles);
+          send(make_write(line_address(2, 1'b1, 5'd20, 100 + rail_case, 5'd20), MEM_WR, '1, 2'b00));
+        end
+      end
+      begin
+        wait_cycles(6);
+        #(period_ns * 0.45);
+        rail_cut = 1'b1;
+      end
+    join
+    wait_cycles(5);
+    ch1_dead = 1'b1;
+    wait_cycles(40);
+    channel_hold_low[1] = 1'b0;
+    wait_idle(1000, what);
+    read_error_count(count_after);
+    register_read(REG_ERR_STATUS, status);
+    expected = 1 + writes + (late_cycles >= 0 ? 1 : 0);
+    $display("  %s: ERR_COUNT rose by %0d, ERR_STATUS 0x%02h", what, count_after - count_before, status[7:0]);
+    if (count_after - count_before != expected)
+      fail($sformatf("%s: ERR_COUNT rose from %0d to %0d, expected %0d more (the rail loss and each write)", what,
+                     count_before, count_after, expected));
+    if (status[4:3] != 2'b11) fail($sformatf("%s: ERR_STATUS 0x%08h lacks bit 3 or bit 4", what, status));
+    register_expect(REG_ERR_FIRST, 32'h4, 32'hF, {what, ": first error is the rail loss"});
+    rail_cut = 1'b0;
+    ch1_dead = 1'b0;
+    register_write(REG_ERR_STATUS, 32'hFF);
+    register_write(REG_CH1_CTRL, 32'h1);
+    wait_ch1_on({what, ": power-up"});
+    rail_case++;
+  endtask
+
   // Rail loss mid-traffic with the link's response readies low
   task automatic test_rail_loss();
     logic [31:0] value;
@@ -2825,6 +3104,202 @@ module mtp_tb;
     register_write(REG_ERR_STATUS, 32'hFF);
     register_write(REG_CH1_CTRL, 32'h1);
     wait_ch1_on("power-up after the upper-entry clean-up");
+
+    $display("rail_loss: ERR_COUNT counts the rail loss and each write completed by the clean-up");
+    rail_case = 0;
+    rail_loss_error_count(1, -1);
+    rail_loss_error_count(2, -1);
+    rail_loss_error_count(3, -1);
+    rail_loss_error_count(6, -1);
+    rail_loss_error_count(8, -1);
+    $display("rail_loss: one more write reaches the link from 6 cycles before the cut to 4 after it");
+    for (int late = 0; late <= 10; late++) rail_loss_error_count(6, late);
+  endtask
+
+  // Short resets across register reads
+
+  localparam logic [31:0] SWEEP_DEVLOAD = 32'h00040302;
+
+  int sweep_trials;
+  int sweep_misses;
+  int sweep_messages;
+  logic trial_missed;
+
+  function automatic ahb_step_t make_step(input logic write, input logic [11:0] address, input logic [31:0] data);
+    ahb_step_t step;
+    step.write = write;
+    step.address = address;
+    step.data = data;
+    return step;
+  endfunction
+
+  function automatic void sweep_start();
+    sweep_trials = 0;
+    sweep_misses = 0;
+    sweep_messages = 0;
+  endfunction
+
+  // Print the first few misses of a sweep and count the rest
+  function automatic void trial_fail(input string message);
+    trial_missed = 1'b1;
+    sweep_messages++;
+    if (sweep_messages <= 8) fail(message);
+    else errors++;
+  endfunction
+
+  function automatic void trial_end();
+    sweep_trials++;
+    if (trial_missed) sweep_misses++;
+  endfunction
+
+  function automatic string sequence_text();
+    string text;
+    text = "";
+    for (int step = 0; step < sequence_length; step++) begin
+      if (step > 0) text = {text, ", "};
+      text = {text, $sformatf("0x%03h %s", sequence_steps[step].address, step_text(step))};
+    end
+    return text;
+  endfunction
+
+  // Write HDM_BASE_3 and read DEVLOAD back to back, and pulse hresetn offset ns after the edge that
+  // takes the read's address phase. From the third hclk edge after the release, four reads follow
+  // back to back, and each must end OKAY with its own register's value.
+  task automatic fabric_reset_trial(input realtime offset, input realtime width, input logic [31:0] base);
+    realtime rise;
+    realtime third_edge;
+    string trial;
+    trial_missed = 1'b0;
+    trial = $sformatf("fabric reset of %0.2f ns at %0.2f ns into a DEVLOAD read", width, offset);
+    sequence_steps[0] = make_step(1'b1, REG_HDM + 12'h30, base);
+    sequence_steps[1] = make_step(1'b0, REG_DEVLOAD, SWEEP_DEVLOAD);
+    sequence_begin(2);
+    fork
+      sequence_finish();
+      begin
+        wait (sequence_taken_time[1] >= 0.0 || !sequence_active);
+        fabric_reset_pulse((sequence_taken_time[1] >= 0.0 ? sequence_taken_time[1] : $realtime) + offset, width, rise);
+      end
+    join
+    if (sequence_outcome[0] != STEP_OKAY || sequence_outcome[1] == STEP_ERROR
+        || (sequence_outcome[1] == STEP_OKAY && sequence_rdata[1] !== SWEEP_DEVLOAD))
+      trial_fail($sformatf("%s: before the release %s", trial, sequence_text()));
+
+    // Hold the master one edge, so the third edge after the release takes the first address phase
+    @(posedge hclk);
+    third_edge = $realtime + 2.0 * hclk_rise_period;
+    #(fabric_period_ns * 0.1);
+    sequence_steps[0] = make_step(1'b0, REG_DEVLOAD, SWEEP_DEVLOAD);
+    sequence_steps[1] = make_step(1'b0, REG_HDM + 12'h30, base);
+    sequence_steps[2] = make_step(1'b0, REG_ID, ID_VALUE);
+    sequence_steps[3] = make_step(1'b0, REG_CH1_CTRL, 32'h1);
+    sequence_begin(4);
+    sequence_finish();
+    for (int step = 0; step < 4; step++) begin
+      if (sequence_outcome[step] != STEP_OKAY || sequence_rdata[step] !== sequence_steps[step].data) begin
+        trial_fail($sformatf("%s: after it %s, expected OKAY 0x%08h 0x%08h 0x%08h 0x%08h", trial, sequence_text(),
+                             sequence_steps[0].data, sequence_steps[1].data, sequence_steps[2].data,
+                             sequence_steps[3].data));
+        break;
+      end
+    end
+    if (sequence_taken_time[0] < third_edge - 0.01 || sequence_taken_time[0] > third_edge + 0.01)
+      trial_fail($sformatf("%s: the first address phase after it was taken %0.3f ns after the third edge", trial,
+                           sequence_taken_time[0] - third_edge));
+    trial_end();
+  endtask
+
+  // Read DEVLOAD, ID and CH1_CTRL in turn, from the one that first selects, back to back, and pulse
+  // rst_n offset ns after the edge that takes the first address phase. These registers hold the same
+  // value before and after a core reset. Each read ends with a two-cycle ERROR or OKAY with its
+  // register's value, and a read taken 15 ns or more after rst_n rose ends OKAY.
+  task automatic core_reset_trial(input realtime offset, input realtime width, input int first, input int reads,
+                                  output int late_reads);
+    realtime rise;
+    logic late;
+    string trial;
+    string expected;
+    trial_missed = 1'b0;
+    trial = $sformatf("core reset of %0.2f ns at %0.2f ns into the first read", width, offset);
+    for (int step = 0; step < reads; step++) begin
+      case ((first + step) % 3)
+        0: sequence_steps[step] = make_step(1'b0, REG_DEVLOAD, DEVLOAD_RESET);
+        1: sequence_steps[step] = make_step(1'b0, REG_ID, ID_VALUE);
+        default: sequence_steps[step] = make_step(1'b0, REG_CH1_CTRL, 32'h1);
+      endcase
+    end
+    sequence_begin(reads);
+    fork
+      sequence_finish();
+      begin
+        wait (sequence_taken_time[0] >= 0.0 || !sequence_active);
+        core_reset_pulse((sequence_taken_time[0] >= 0.0 ? sequence_taken_time[0] : $realtime) + offset, width, rise);
+      end
+    join
+    late_reads = 0;
+    for (int step = 0; step < reads; step++) begin
+      late = sequence_taken_time[step] >= rise + 15.0;
+      if (sequence_outcome[step] == STEP_OKAY && sequence_rdata[step] === sequence_steps[step].data) begin
+        if (late) late_reads++;
+      end else if (!(sequence_outcome[step] == STEP_ERROR && sequence_error_formed[step] && !late) && !trial_missed) begin
+        expected = $sformatf("OKAY 0x%08h", sequence_steps[step].data);
+        if (!late) expected = {"ERROR or ", expected};
+        trial_fail($sformatf("%s: read %0d, taken %0.2f ns after rst_n rose, ended %s (expected %s); all reads: %s",
+                             trial, step, sequence_taken_time[step] - rise, step_text(step), expected, sequence_text()));
+      end
+    end
+    trial_end();
+  endtask
+
+  task automatic reset_sweeps();
+    realtime fabric_widths [9];
+    realtime core_widths [12];
+    int late_reads;
+    int late_total;
+    int unreached;
+    fabric_widths = '{0.5, 0.75, 1.0, 1.25, 1.5, 1.8, 2.0, 2.25, 2.5};
+    core_widths = '{0.5, 0.8, 1.0, 1.3, 1.6, 2.0, 2.5, 3.0, 3.5, 4.0, 5.0, 6.0};
+
+    $display("resets: fabric reset of 1.8 ns in a DEVLOAD read 7.9 ns after an HDM_BASE_3 write ended");
+    register_write(REG_DEVLOAD, SWEEP_DEVLOAD);
+    register_write(REG_HDM + 12'h30, 32'h507);
+    sweep_start();
+    fabric_reset_trial(7.9, 1.8, 32'h507);
+    $display("resets: fabric reset pulses of 0.5 to 2.5 ns across the read, then four reads back to back");
+    for (int index = 0; index < 48; index++)
+      fabric_reset_trial(0.3 + 0.33 * index, fabric_widths[index % 9], 32'h500 + 32'(index));
+    $display("  %0d fabric reset trials, %0d with a wrong answer", sweep_trials, sweep_misses);
+    if (sweep_misses > 0) fail($sformatf("%0d of %0d fabric reset trials gave a wrong answer", sweep_misses, sweep_trials));
+    register_write(REG_DEVLOAD, DEVLOAD_RESET);
+
+    $display("resets: core reset of 4.0 ns early in a DEVLOAD read, reads of DEVLOAD, ID and CH1_CTRL in turn");
+    sweep_start();
+    late_total = 0;
+    unreached = 0;
+    for (int index = 0; index < 15; index++) begin
+      core_reset_trial(2.0 + 0.5 * index, 4.0, 0, 6, late_reads);
+      late_total += late_reads;
+      if (late_reads == 0) unreached++;
+    end
+    $display("resets: core reset pulses of 0.5 to 6 ns in 0.3 ns steps across the read");
+    for (int index = 0; index < 53; index++) begin
+      core_reset_trial(0.1 + 0.3 * index, core_widths[index % 12], 0, 6, late_reads);
+      late_total += late_reads;
+      if (late_reads == 0) unreached++;
+    end
+    $display("resets: core reset pulses of 0.5 to 2 ns in 0.2 ns steps across an ID read");
+    for (int index = 0; index < 80; index++) begin
+      core_reset_trial(0.1 + 0.2 * index, core_widths[(index % 3) * 2 + index % 2], 1, 4, late_reads);
+      late_total += late_reads;
+      if (late_reads == 0) unreached++;
+    end
+    $display("  %0d core reset trials, %0d with a wrong answer, %0d reads checked OKAY after the reset",
+             sweep_trials, sweep_misses, late_total);
+    if (sweep_misses > 0) fail($sformatf("%0d of %0d core reset trials gave a wrong answer", sweep_misses, sweep_trials));
+    if (unreached > 0) fail($sformatf("%0d core reset trials took no read 15 ns after the reset", unreached));
+    $display("  longest AHB wait in this run: %0d hclk edges with ahb_hreadyout low", ahb_longest_wait);
+    wait_ch1_on("power-up after the reset sweeps");
+    program_ranges();
   endtask
 
   // Each reset alone in mid-traffic, then an access in the first cycle after it
@@ -2989,6 +3464,8 @@ module mtp_tb;
     program_ranges();
     random_traffic(150, 5, 0);
     wait_idle(3000, "final traffic");
+
+    reset_sweeps();
   endtask
 
   // Register map, the model's transactions and decode table, DevLoad thresholds
@@ -3604,6 +4081,20 @@ module mtp_tb;
     fabric_release_edge = 0;
     ahb_address_edge = 0;
     ahb_first_error_cycle = 1'b0;
+    ahb_rules_armed = 1'b0;
+    ahb_in_data_phase = 1'b0;
+    ahb_error_first_seen = 1'b0;
+    ahb_low_edges = 0;
+    ahb_longest_wait = 0;
+    sequence_active = 1'b0;
+    sequence_length = 0;
+    sequence_issue = 0;
+    sequence_address_step = -1;
+    sequence_data_step = -1;
+    sequence_waits = 0;
+    sequence_first_error = 1'b0;
+    sweep_start();
+    trial_missed = 1'b0;
     pwr_ch1_good = 1'b0;
     good_delay = 0;
     ch1_dead = 1'b0;
@@ -3663,6 +4154,7 @@ module mtp_tb;
       "workload": watchdog_cycles = 9000;
       "latency": watchdog_cycles = 6000;
       "regs": watchdog_cycles = 40000;
+      "resets": watchdog_cycles = 40000;
       "starvation": watchdog_cycles = 130000;
       default: watchdog_cycles = 30000;
     endcase

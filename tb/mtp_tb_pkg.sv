@@ -20,6 +20,9 @@ package mtp_tb_pkg;
   localparam logic [11:0] REG_ERR_COUNT = 12'h028;
   localparam logic [11:0] REG_HDM = 12'h100;
 
+  // Value of the ID register
+  localparam logic [31:0] ID_VALUE = 32'h4D545001;
+
   // Tracker size, and the DevLoad thresholds at reset: a quarter, half and three quarters of it
   localparam int TRACKER_ENTRIES = 48;
   localparam int BANK_ENTRIES = TRACKER_ENTRIES / 4;
@@ -39,6 +42,19 @@ package mtp_tb_pkg;
     logic [7:0]   beat_gap;
     logic [1:0]   beat_flip;
   } request_t;
+
+  // One transfer of a pipelined AHB sequence: the write data, or the value that a read must return
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } ahb_step_t;
+
+  // How a transfer of a sequence ended
+  localparam int STEP_PENDING = 0;
+  localparam int STEP_OKAY = 1;
+  localparam int STEP_ERROR = 2;
+  localparam int STEP_ABORTED = 3;
 
   // Range programming as the registers hold it
   typedef struct packed {
