@@ -3209,10 +3209,21 @@ module mtp_tb;
     trial_end();
   endtask
 
-  // Read DEVLOAD, ID and CH1_CTRL in turn, from the one that first selects, back to back, and pulse
-  // rst_n offset ns after the edge that takes the first address phase. These registers hold the same
-  // value before and after a core reset. Each read ends with a two-cycle ERROR or OKAY with its
-  // register's value, and a read taken 15 ns or more after rst_n rose ends OKAY.
+  // Registers that hold the same value before and after a core reset, read in turn
+  function automatic ahb_step_t core_trial_step(input int index);
+    case (index % 3)
+      0: return make_step(1'b0, REG_DEVLOAD, DEVLOAD_RESET);
+      1: return make_step(1'b0, REG_ID, ID_VALUE);
+      default: return make_step(1'b0, REG_CH1_CTRL, 32'h1);
+    endcase
+  endfunction
+
+  // Read DEVLOAD, ID and CH1_CTRL in turn, starting from the one that first selects, back to back,
+  // and pulse rst_n offset ns after the edge that takes the first address phase. Each read ends with
+  // a two-cycle ERROR or OKAY with its register's value, and a read taken 15 ns or more after rst_n
+  // rose ends OKAY. When the sequence ends before such a read, three more follow from 15 ns after
+  // the release.
+
   task automatic core_reset_trial(input realtime offset, input realtime width, input int first, input int reads,
                                   output int late_reads);
     realtime rise;
@@ -3221,13 +3232,7 @@ module mtp_tb;
     string expected;
     trial_missed = 1'b0;
     trial = $sformatf("core reset of %0.2f ns at %0.2f ns into the first read", width, offset);
-    for (int step = 0; step < reads; step++) begin
-      case ((first + step) % 3)
-        0: sequence_steps[step] = make_step(1'b0, REG_DEVLOAD, DEVLOAD_RESET);
-        1: sequence_steps[step] = make_step(1'b0, REG_ID, ID_VALUE);
-        default: sequence_steps[step] = make_step(1'b0, REG_CH1_CTRL, 32'h1);
-      endcase
-    end
+    for (int step = 0; step < reads; step++) sequence_steps[step] = core_trial_step(first + step);
     sequence_begin(reads);
     fork
       sequence_finish();
@@ -3237,15 +3242,24 @@ module mtp_tb;
       end
     join
     late_reads = 0;
-    for (int step = 0; step < reads; step++) begin
-      late = sequence_taken_time[step] >= rise + 15.0;
-      if (sequence_outcome[step] == STEP_OKAY && sequence_rdata[step] === sequence_steps[step].data) begin
-        if (late) late_reads++;
-      end else if (!(sequence_outcome[step] == STEP_ERROR && sequence_error_formed[step] && !late) && !trial_missed) begin
-        expected = $sformatf("OKAY 0x%08h", sequence_steps[step].data);
-        if (!late) expected = {"ERROR or ", expected};
-        trial_fail($sformatf("%s: read %0d, taken %0.2f ns after rst_n rose, ended %s (expected %s); all reads: %s",
-                             trial, step, sequence_taken_time[step] - rise, step_text(step), expected, sequence_text()));
+    for (int round = 0; round < 2 && late_reads == 0; round++) begin
+      if (round == 1) begin
+        if ($realtime < rise + 15.0) #(rise + 15.0 - $realtime);
+        for (int step = 0; step < 3; step++) sequence_steps[step] = core_trial_step(first + reads + step);
+        sequence_begin(3);
+        sequence_finish();
+      end
+      for (int step = 0; step < sequence_length; step++) begin
+        late = sequence_taken_time[step] >= rise + 15.0;
+        if (sequence_outcome[step] == STEP_OKAY && sequence_rdata[step] === sequence_steps[step].data) begin
+          if (late) late_reads++;
+        end else if (!(sequence_outcome[step] == STEP_ERROR && sequence_error_formed[step] && !late) && !trial_missed) begin
+          expected = $sformatf("OKAY 0x%08h", sequence_steps[step].data);
+          if (!late) expected = {"ERROR or ", expected};
+          trial_fail($sformatf("%s: read %0d, taken %0.2f ns after rst_n rose, ended %s (expected %s); reads: %s",
+                               trial, step, sequence_taken_time[step] - rise, step_text(step), expected,
+                               sequence_text()));
+        end
       end
     end
     trial_end();
