@@ -1,16 +1,18 @@
 Project checks
 ==============
 
-Sign-off covers the bench, equivalence, timing, layout and the decks. Six short checks of the
-project's own cover what it does not: the reset state of the control outputs, the scan chains, the
-channel 1 clamps, unknowns from a rail loss, the threshold-voltage and utilization targets, and the
-skew of the clock tree. Each is a Python script in ``scripts/``, with a testbench under ``tests/``
+Sign-off covers the bench, equivalence, timing, layout and the decks. Seven short checks of the
+project's own cover what it does not: the reset state of the control outputs, the register handshake
+under resets, the scan chains, the channel 1 clamps, unknowns from a rail loss, the threshold-voltage
+and utilization targets, and the skew of the clock tree. Each is a Python script in ``scripts/``, with a testbench under ``tests/``
 where it simulates, and a make target in ``mk/checks.mk``.
 
 ====================  ===================================================================  =================
 Target                Checks                                                               Reads
 ====================  ===================================================================  =================
 ``xreset``            no control output of ``mtp`` is unknown after both resets            RTL
+``handshake-check``   the register answer word is still for 1,111 ps before every          RTL
+                      ``hclk`` edge that can take it, under core and fabric resets
 ``scan-sim``          a pattern shifted into each of the 8 chains comes out after the      stitched netlist
                       chain's length
 ``clamp-check``       every net leaving PD_CH1 passes exactly one clamp, enabled by the    netlist and
@@ -22,7 +24,8 @@ Target                Checks                                                    
                       group's mean arrival, at SS, TT and FF                               and SPEF
 ====================  ===================================================================  =================
 
-``make checks`` runs all six. Every script prints its progress and ends with a line such as
+``make checks`` runs all seven. ``xreset`` and ``handshake-check`` need only the RTL, and CI runs
+``handshake-check`` (``make ci-function``); the others need a layout database. Every script prints its progress and ends with a line such as
 ``CLAMP PASS`` or ``CLAMP FAIL``. A check that cannot run, because a tool, file, register or report
 line is missing, a line cannot be read, or a tool times out, ends with its FAIL line and a non-zero
 exit code.
@@ -67,6 +70,65 @@ have been seen open.
 
 The check leaves out data outputs, which may be unknown until first loaded, and resets in mid-traffic,
 which the top-level bench covers.
+
+Register handshake check
+------------------------
+
+A register access crosses from ``hclk`` to ``clk`` and back by a four-phase handshake between the AHB
+slave (``u_ahb``) and the register block (``u_csr``). The slave synchronizes the acknowledge
+(``u_ahb.ack_sync``) and takes the answer word (``u_csr`` output ``ack_rdata``) at an ``hclk`` edge
+while that is high. The constraints bound the word to ``hclk`` by 1,111 ps and cut its hold check,
+because the word stays put while the slave can take it. A reset that changes the word just before
+such an edge is invisible at the ports of a zero-delay simulation, but in silicon the slave can then
+capture a mix of the old and new word. This check watches the word inside the design.
+
+``tests/handshake/mtp_handshake_tb.sv`` simulates the RTL of ``design.json`` in Icarus Verilog as
+the reset check does, with ``clk`` at 1,111 ps and ``hclk`` at 2,500 ps. It reads ``ID``
+(0x4D545001) and ``DEVLOAD`` (0x0024180C at reset) in turn, so that the word changes with every
+answer. Each read is a trial with one reset pulse, which starts at a time measured from the read's
+address phase edge:
+
+===========  ===============================  ====================================  ======
+Reset        Widths, ns                       Start                                 Trials
+===========  ===============================  ====================================  ======
+``rst_n``    0.5, 1.3, 3.1, 10, 17.5, 37.5    -2.5 to 25 ns in steps of 0.25 ns     666
+``hresetn``  0.5, 2, 5                        -2.5 to 25 ns in steps of 0.5 ns      168
+===========  ===============================  ====================================  ======
+
+A read returns to idle, with ``ack_sync`` low again, about 18 ns after its address phase edge.
+Before each trial, one low phase of ``hclk`` is lengthened so that the edge ahead of the address
+phase falls 0, 222, 444, 667 or 889 ps after a ``clk`` edge. The trials take these phases in turn,
+shifted by one from one ``rst_n`` width to the next, so every start meets all five phases. After each
+trial the testbench reads until an answer ends OKAY.
+
+The testbench records the time of every change of ``dut.u_csr.ack_rdata``. At every rising edge of
+``hclk`` where ``dut.u_ahb.ack_sync`` is high, the word must have last changed at least 1,111 ps
+before. A change at the edge itself counts as 0 ps. Each violation is printed as it happens, with the
+edge, the old and new word and the time before the edge. The run also fails when a read ends OKAY with
+a word other than the register's value, when an access has not ended after 200 ``hclk`` cycles, or
+when 40 reads after a trial give no OKAY. A read cut by a fabric reset is not judged, because the
+slave in reset shows ready at once. The run prints the edges checked and the violations for each
+width, then the totals, and ends with ``HANDSHAKE PASS`` or ``HANDSHAKE FAIL``. It takes about 25 s.
+
+``scripts/check_handshake.py --replace FOLDER`` runs the check with the files in ``FOLDER`` in place
+of the RTL files of the same name, as ``check_xreset.py`` does. The check names only the top ports,
+``u_csr.ack_rdata`` and ``u_ahb.ack_sync``, so it also runs on the RTL before the tagged handshake:
+
+==================================================  ===========  ==========  ==========================  ======
+RTL                                                 Edges        Violations  Closest change before an    Result
+                                                    checked                  edge, ps
+==================================================  ===========  ==========  ==========================  ======
+commit 50e659d                                      4,999        0           5,557                       pass
+commit a7ffcce (``mtp``, ``mtp_ahb_slave``,         5,210        120         1                           fail
+``mtp_csr``, ``mtp_tracker``)
+==================================================  ===========  ==========  ==========================  ======
+
+In the older RTL a core reset set the answer to 0 in the register block's settle state, one ``clk``
+edge after the acknowledge fell, while the slave still saw the acknowledge high for two ``hclk``
+edges. All 120 violations are such changes to 0, from 1 to 1,056 ps before the edge, about 20 for
+each ``rst_n`` width. The fabric resets gave none.
+
+The check does not cover writes, the request word that crosses the other way, or the tag.
 
 Equivalence of the pick rewrite
 -------------------------------
@@ -286,6 +348,8 @@ Check                 Bad input                                                 
 ====================  ==========================================================  ===========================
 ``xreset``            ``xreset_sync_ignores_reset/mtp_reset_sync.sv`` replaces    control outputs unknown
                       the reset synchronizer with one that never asserts
+``handshake-check``   ``handshake_answer_rewritten/mtp_csr.sv`` sets the answer   answer word changed
+                      word to 0 in core reset                                     before a taking edge
 ``scan-sim``          ``scan_broken_chain.v`` and ``.txt``: 8 short chains,       chains 3 and 6 wrong, the
                       chain 3 skips a flop, chain 6 has an inverter in a link     other six right
 ``clamp-check``       ``clamp_faults.v`` and ``.place``: one good crossing and    6 violations, one per

@@ -26,13 +26,17 @@ define checks_need
 	@echo "$(1): using $(2)"
 endef
 
-.PHONY: checks checks-selftest xreset scan-sim clamp-check xprop vt-report clock-tree-check
+.PHONY: checks checks-selftest xreset handshake-check scan-sim clamp-check xprop vt-report clock-tree-check
 
-checks: xreset scan-sim clamp-check xprop vt-report clock-tree-check
+checks: xreset handshake-check scan-sim clamp-check xprop vt-report clock-tree-check
 
 # Four-state RTL simulation: control outputs known after both resets
 xreset:
 	$(CHECKS_PYTHON) scripts/check_xreset.py --work $(CHECKS_BUILD)/xreset
+
+# RTL register handshake under resets: answer word still before every edge that can take it
+handshake-check:
+	$(CHECKS_PYTHON) scripts/check_handshake.py --work $(CHECKS_BUILD)/handshake
 
 # Shift a pattern through all eight chains of the stitched netlist
 scan-sim:

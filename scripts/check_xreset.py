@@ -2,7 +2,6 @@
 """Four-state reset check of the RTL in Icarus."""
 
 import argparse
-import json
 import sys
 from pathlib import Path
 
@@ -22,27 +21,6 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def sources(replace):
-    design = json.loads(checks_common.require_file(ROOT / "design.json", "design description").read_text())
-    files = [ROOT / name for name in design["files"]]
-    files += [ROOT / macro["model"] for macro in design["macros"]]
-    files += sorted((ROOT / "tb" / "cells").glob("*.v"))
-    if replace:
-        folder = Path(replace)
-        swaps = {path.name: path for path in folder.iterdir() if path.suffix in (".sv", ".v")}
-        if not swaps:
-            raise checks_common.CheckError(f"{folder} holds no Verilog file")
-        names = {path.name for path in files}
-        for name in swaps:
-            if name not in names:
-                raise checks_common.CheckError(f"{folder / name} replaces no design file")
-            log(f"replacing {name} with {swaps[name]}")
-        files = [swaps.get(path.name, path) for path in files]
-    for path in files:
-        checks_common.require_file(path, "source")
-    return files
-
-
 def main():
     args = parse_arguments()
     work = Path(args.work)
@@ -50,7 +28,7 @@ def main():
     try:
         checks_common.require_tool("iverilog")
         checks_common.require_tool("vvp")
-        files = sources(args.replace)
+        files = checks_common.rtl_sources(args.replace, log)
         bench = checks_common.require_file(ROOT / "tests" / "xreset" / "mtp_xreset_tb.sv", "bench")
         log(f"compiling {len(files)} RTL and model files with the bench")
         image = work / "xreset.vvp"

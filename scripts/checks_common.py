@@ -1,6 +1,7 @@
-"""Shared steps of the project's own checks: tools, time-outs and database export."""
+"""Shared steps of the project's own checks: tools, time-outs, RTL sources and database export."""
 
 import hashlib
+import json
 import os
 import shutil
 import subprocess
@@ -74,6 +75,30 @@ def show_tail(log, text, lines=20):
     errors = [line for line in text.splitlines() if "error" in line.lower() and "sorry" not in line.lower()]
     for line in (errors or text.splitlines())[-lines:]:
         log(f"  | {line}")
+
+
+def rtl_sources(replace, log):
+    """The RTL of design.json with its macro and kit-cell models, with files of the same name taken from replace."""
+    design = json.loads(require_file(ROOT / "design.json", "design description").read_text())
+    files = [ROOT / name for name in design["files"]]
+    files += [ROOT / macro["model"] for macro in design["macros"]]
+    files += sorted((ROOT / "tb" / "cells").glob("*.v"))
+    if replace:
+        folder = Path(replace)
+        if not folder.is_dir():
+            raise CheckError(f"{folder} is not a folder")
+        swaps = {path.name: path for path in folder.iterdir() if path.suffix in (".sv", ".v")}
+        if not swaps:
+            raise CheckError(f"{folder} holds no Verilog file")
+        names = {path.name for path in files}
+        for name in swaps:
+            if name not in names:
+                raise CheckError(f"{folder / name} replaces no design file")
+            log(f"replacing {name} with {swaps[name]}")
+        files = [swaps.get(path.name, path) for path in files]
+    for path in files:
+        require_file(path, "source")
+    return files
 
 
 def file_digest(path):

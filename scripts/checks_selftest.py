@@ -28,6 +28,10 @@ def cases(work, design, parasitics):
            [python, scripts / "check_xreset.py", "--work", work / "xreset",
             "--replace", CASES / "xreset_sync_ignores_reset"],
            [r"^xreset: m2s_req_ready is x", r"^xreset: XRESET FAIL$"])
+    yield ("handshake-check",
+           [python, scripts / "check_handshake.py", "--work", work / "handshake",
+            "--replace", CASES / "handshake_answer_rewritten"],
+           [r"^handshake: violation at the hclk edge at .* -> 00000000 at ", r"^handshake: HANDSHAKE FAIL$"])
     yield ("scan-sim",
            [python, scripts / "check_scan.py", CASES / "scan_broken_chain.v", CASES / "scan_broken_chain.txt",
             "--work", work / "scan"],

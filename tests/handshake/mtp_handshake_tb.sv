@@ -1,0 +1,425 @@
+// Register handshake crossing testbench
+`timescale 1ns/1ps
+
+module mtp_handshake_tb;
+
+  // Clock periods and the first clk rising edge, in ps
+  localparam int CLK_PS = 1111;
+  localparam int CLK_FIRST_RISE_PS = 555;
+  localparam int HCLK_PS = 2500;
+
+  // The answer word must be still for one core period before an hclk edge that can take it
+  localparam int SETTLE_PS = 1111;
+
+  // Registers read in turn, with their values after reset
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [31:0] ID_VALUE = 32'h4D54_5001;
+  localparam logic [11:0] DEVLOAD_ADDRESS = 12'h00C;
+  localparam logic [31:0] DEVLOAD_VALUE = 32'h0024_180C;
+
+  // Core reset sweep: start from one hclk period before the address phase to the end of the read's
+  // return to idle, in steps of 250 ps. Each width takes the phases in turn, shifted by one from one
+  // width to the next, so that every start meets every phase.
+  localparam int CORE_START_FIRST_PS = -2500;
+  localparam int CORE_START_LAST_PS = 25000;
+  localparam int CORE_START_STEP_PS = 250;
+  localparam int CORE_WIDTHS = 6;
+  int core_width_ps [CORE_WIDTHS] = '{500, 1300, 3100, 10000, 17500, 37500};
+  localparam int PHASES = 5;
+  int phase_ps [PHASES] = '{0, 222, 444, 667, 889};
+
+  // Fabric reset sweep, phases as above
+  localparam int FABRIC_START_FIRST_PS = -2500;
+  localparam int FABRIC_START_LAST_PS = 25000;
+  localparam int FABRIC_START_STEP_PS = 500;
+  localparam int FABRIC_WIDTHS = 3;
+  int fabric_width_ps [FABRIC_WIDTHS] = '{500, 2000, 5000};
+
+  localparam int HANG_CYCLES = 200;
+  localparam int RECOVERY_READS = 40;
+
+  logic         clk = 1'b0;
+  logic         hclk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         hresetn = 1'b0;
+  logic [7:0]   scan_out;
+  logic         m2s_req_ready;
+  logic         m2s_rwd_ready;
+  logic         s2m_ndr_valid;
+  logic [2:0]   s2m_ndr_opcode;
+  logic [15:0]  s2m_ndr_tag;
+  logic [1:0]   s2m_ndr_devload;
+  logic         s2m_drs_valid;
+  logic [2:0]   s2m_drs_opcode;
+  logic [15:0]  s2m_drs_tag;
+  logic [255:0] s2m_drs_data;
+  logic         s2m_drs_poison;
+  logic [1:0]   s2m_drs_devload;
+  logic         s2m_drs_beat;
+  logic [1:0]   cmd_valid;
+  logic [1:0]   cmd_op;
+  logic [1:0]   cmd_activate;
+  logic [1:0]   cmd_last;
+  logic [1:0]   cmd_poison;
+  logic [1:0]   rd_ready;
+  logic [4:0]   cmd_bank [2];
+  logic [17:0]  cmd_row [2];
+  logic [4:0]   cmd_column [2];
+  logic [5:0]   cmd_slot [2];
+  logic [255:0] cmd_data [2];
+  logic [31:0]  cmd_byte_en [2];
+  logic         ch1_reset;
+  logic         pwr_ch1_req;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  // Run clk at exactly 1,111 ps
+  initial begin
+    forever begin
+      #0.555 clk = 1'b1;
+      #0.556 clk = 1'b0;
+    end
+  end
+
+  // Run hclk at 2,500 ps. A stretch lengthens one low phase, which sets the phase to clk.
+  real hclk_stretch = 0.0;
+
+  initial begin
+    forever begin
+      #1.25;
+      if (hclk_stretch > 0.0) begin
+        #(hclk_stretch);
+        hclk_stretch = 0.0;
+      end
+      hclk = 1'b1;
+      #1.25 hclk = 1'b0;
+    end
+  end
+
+  // Board regulator: power-good follows the enable after the rail has ramped
+  logic pwr_ch1_good = 1'b0;
+
+  always @(pwr_ch1_req) begin
+    if (pwr_ch1_req === 1'b1) begin
+      pwr_ch1_good <= #20 1'b1;
+    end else begin
+      pwr_ch1_good <= 1'b0;
+    end
+  end
+
+  // Link and channels at rest, AHB driven by the tasks below
+  mtp dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .hclk               (hclk),
+    .hresetn            (hresetn),
+    .test_mode          (1'b0),
+    .scan_en            (1'b0),
+    .scan_in            (8'h00),
+    .scan_out           (scan_out),
+    .m2s_req_valid      (1'b0),
+    .m2s_req_ready      (m2s_req_ready),
+    .m2s_req_opcode     (4'h0),
+    .m2s_req_meta_field (2'b00),
+    .m2s_req_meta_value (2'b00),
+    .m2s_req_tag        (16'h0000),
+    .m2s_req_address    (46'h0),
+    .m2s_rwd_valid      (1'b0),
+    .m2s_rwd_ready      (m2s_rwd_ready),
+    .m2s_rwd_opcode     (4'h0),
+    .m2s_rwd_meta_field (2'b00),
+    .m2s_rwd_meta_value (2'b00),
+    .m2s_rwd_tag        (16'h0000),
+    .m2s_rwd_address    (46'h0),
+    .m2s_rwd_data       (256'h0),
+    .m2s_rwd_byte_en    (32'h0),
+    .m2s_rwd_poison     (1'b0),
+    .m2s_rwd_beat       (1'b0),
+    .s2m_ndr_valid      (s2m_ndr_valid),
+    .s2m_ndr_ready      (1'b1),
+    .s2m_ndr_opcode     (s2m_ndr_opcode),
+    .s2m_ndr_tag        (s2m_ndr_tag),
+    .s2m_ndr_devload    (s2m_ndr_devload),
+    .s2m_drs_valid      (s2m_drs_valid),
+    .s2m_drs_ready      (1'b1),
+    .s2m_drs_opcode     (s2m_drs_opcode),
+    .s2m_drs_tag        (s2m_drs_tag),
+    .s2m_drs_data       (s2m_drs_data),
+    .s2m_drs_poison     (s2m_drs_poison),
+    .s2m_drs_devload    (s2m_drs_devload),
+    .s2m_drs_beat       (s2m_drs_beat),
+    .ch0_cmd_valid      (cmd_valid[0]),
+    .ch0_cmd_ready      (1'b1),
+    .ch0_cmd_op         (cmd_op[0]),
+    .ch0_cmd_activate   (cmd_activate[0]),
+    .ch0_cmd_bank       (cmd_bank[0]),
+    .ch0_cmd_row        (cmd_row[0]),
+    .ch0_cmd_column     (cmd_column[0]),
+    .ch0_cmd_slot       (cmd_slot[0]),
+    .ch0_cmd_data       (cmd_data[0]),
+    .ch0_cmd_byte_en    (cmd_byte_en[0]),
+    .ch0_cmd_poison     (cmd_poison[0]),
+    .ch0_cmd_last       (cmd_last[0]),
+    .ch0_rd_valid       (1'b0),
+    .ch0_rd_ready       (rd_ready[0]),
+    .ch0_rd_slot        (6'h00),
+    .ch0_rd_data        (256'h0),
+    .ch0_rd_poison      (1'b0),
+    .ch0_rd_beat        (1'b0),
+    .ch1_cmd_valid      (cmd_valid[1]),
+    .ch1_cmd_ready      (1'b1),
+    .ch1_cmd_op         (cmd_op[1]),
+    .ch1_cmd_activate   (cmd_activate[1]),
+    .ch1_cmd_bank       (cmd_bank[1]),
+    .ch1_cmd_row        (cmd_row[1]),
+    .ch1_cmd_column     (cmd_column[1]),
+    .ch1_cmd_slot       (cmd_slot[1]),
+    .ch1_cmd_data       (cmd_data[1]),
+    .ch1_cmd_byte_en    (cmd_byte_en[1]),
+    .ch1_cmd_poison     (cmd_poison[1]),
+    .ch1_cmd_last       (cmd_last[1]),
+    .ch1_rd_valid       (1'b0),
+    .ch1_rd_ready       (rd_ready[1]),
+    .ch1_rd_slot        (6'h00),
+    .ch1_rd_data        (256'h0),
+    .ch1_rd_poison      (1'b0),
+    .ch1_rd_beat        (1'b0),
+    .ch1_reset          (ch1_reset),
+    .pwr_ch1_req        (pwr_ch1_req),
+    .pwr_ch1_good       (pwr_ch1_good),
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans         (ahb_htrans),
+    .ahb_hwrite         (1'b0),
+    .ahb_hsize          (3'b010),
+    .ahb_hwdata         (32'h0),
+    .ahb_hready         (ahb_hreadyout),
+    .ahb_hreadyout      (ahb_hreadyout),
+    .ahb_hrdata         (ahb_hrdata),
+    .ahb_hresp          (ahb_hresp)
+  );
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  function automatic real ns(input longint ps);
+    return ps / 1000.0;
+  endfunction
+
+  // Record every change of the answer word
+  logic [31:0] word_seen = 'x;
+  logic [31:0] word_before = 'x;
+  longint      word_changed_ps = -1000000;
+
+  always @(dut.u_csr.ack_rdata) begin
+    word_before = word_seen;
+    word_seen = dut.u_csr.ack_rdata;
+    word_changed_ps = now_ps();
+  end
+
+  // Judge the word at every hclk edge where the synchronized acknowledge is high. The acknowledge is
+  // sampled before the edge updates it, and the word 1 ps after, so that a change at the edge itself
+  // counts as 0 ps before it.
+  bit     checking = 1'b0;
+  int     edges = 0;
+  int     violations = 0;
+  longint closest_ps = -1;
+
+  always @(posedge hclk) begin : judge
+    logic   ack_seen;
+    longint edge_ps;
+    longint before_ps;
+    ack_seen = dut.u_ahb.ack_sync;
+    edge_ps = now_ps();
+    #0.001;
+    if (checking && ack_seen === 1'b1) begin
+      edges++;
+      before_ps = edge_ps - word_changed_ps;
+      if (closest_ps < 0 || before_ps < closest_ps) begin
+        closest_ps = before_ps;
+      end
+      if (before_ps < SETTLE_PS) begin
+        violations++;
+        $display("handshake: violation at the hclk edge at %0.3f ns: ack_rdata %h -> %h at %0.3f ns, %0d ps before the edge",
+                 ns(edge_ps), word_before, word_seen, ns(word_changed_ps), before_ps);
+      end
+    end
+  end
+
+  // Read one register. An access still waiting after HANG_CYCLES is cut short and counted.
+  int reads_okay = 0;
+  int reads_error = 0;
+  int hangs = 0;
+  int wrong_words = 0;
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic okay);
+    int cycles;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= address;
+    do @(posedge hclk); while (ahb_hreadyout !== 1'b1);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    cycles = 0;
+    do begin
+      @(posedge hclk);
+      cycles++;
+    end while (ahb_hreadyout !== 1'b1 && cycles < HANG_CYCLES);
+    data = ahb_hrdata;
+    okay = ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0;
+    if (ahb_hreadyout !== 1'b1) begin
+      hangs++;
+      $display("handshake: read of 0x%03h at %0.3f ns did not end in %0d hclk cycles", address, $realtime,
+               HANG_CYCLES);
+    end else if (okay) begin
+      reads_okay++;
+    end else begin
+      reads_error++;
+    end
+  endtask
+
+  // Read the next register in turn and compare an OKAY answer with its value
+  bit next_is_id = 1'b1;
+
+  task automatic read_next(input bit judge_word, output logic okay);
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] data;
+    address = next_is_id ? ID_ADDRESS : DEVLOAD_ADDRESS;
+    expected = next_is_id ? ID_VALUE : DEVLOAD_VALUE;
+    next_is_id = !next_is_id;
+    ahb_read(address, data, okay);
+    if (okay && judge_word && data !== expected) begin
+      wrong_words++;
+      $display("handshake: read of 0x%03h ending at %0.3f ns gave %h with OKAY, expected %h", address, $realtime,
+               data, expected);
+    end
+  endtask
+
+  // Read until the core answers
+  int stuck = 0;
+
+  task automatic recover();
+    logic okay;
+    int   attempt;
+    okay = 1'b0;
+    for (attempt = 0; attempt < RECOVERY_READS && !okay; attempt++) begin
+      read_next(1'b1, okay);
+    end
+    if (!okay) begin
+      stuck++;
+      $display("handshake: no OKAY answer in %0d reads up to %0.3f ns", RECOVERY_READS, $realtime);
+    end
+  endtask
+
+  // Move the next hclk rising edge to offset_ps after a clk rising edge and wait for it
+  task automatic set_phase(input int offset_ps);
+    longint rise_ps;
+    longint move_ps;
+    @(negedge hclk);
+    rise_ps = now_ps() + HCLK_PS / 2;
+    move_ps = ((offset_ps - (rise_ps - CLK_FIRST_RISE_PS)) % CLK_PS + CLK_PS) % CLK_PS;
+    hclk_stretch = ns(move_ps);
+    @(posedge hclk);
+  endtask
+
+  // One trial: a read whose address phase is taken one hclk period after this phase edge, and a reset
+  // pulse starting start_ps from that address phase edge
+  int core_trials = 0;
+  int fabric_trials = 0;
+
+  task automatic trial(input bit fabric, input int offset_ps, input int start_ps, input int width_ps);
+    logic okay;
+    set_phase(offset_ps);
+    fork
+      begin
+        #(ns(HCLK_PS + start_ps));
+        if (fabric) begin
+          hresetn = 1'b0;
+          #(ns(width_ps)) hresetn = 1'b1;
+        end else begin
+          rst_n = 1'b0;
+          #(ns(width_ps)) rst_n = 1'b1;
+        end
+      end
+      begin
+        read_next(!fabric, okay);
+      end
+    join
+    if (fabric) begin
+      fabric_trials++;
+    end else begin
+      core_trials++;
+    end
+
+    // Give the slave the three hclk edges after a fabric reset before the next transfer
+    repeat (3) @(posedge hclk);
+    recover();
+  endtask
+
+  int group_trials;
+  int group_edges;
+  int group_violations;
+
+  initial begin
+    $display("handshake: clk %0d ps, hclk %0d ps, answer word must be still %0d ps before a taking edge",
+             CLK_PS, HCLK_PS, SETTLE_PS);
+
+    // Release the resets apart and read both registers once
+    repeat (12) @(posedge clk);
+    #0.3 rst_n = 1'b1;
+    repeat (6) @(posedge hclk);
+    #0.6 hresetn = 1'b1;
+    repeat (3) @(posedge hclk);
+    checking = 1'b1;
+    recover();
+    $display("handshake: both resets released, first reads done at %0.3f ns", $realtime);
+
+    // Sweep core resets over a read
+    for (int width = 0; width < CORE_WIDTHS; width++) begin
+      group_trials = core_trials;
+      group_edges = edges;
+      group_violations = violations;
+      for (int step = 0; CORE_START_FIRST_PS + step * CORE_START_STEP_PS <= CORE_START_LAST_PS; step++) begin
+        trial(1'b0, phase_ps[(step + width) % PHASES], CORE_START_FIRST_PS + step * CORE_START_STEP_PS,
+              core_width_ps[width]);
+      end
+      $display("handshake: rst_n %0.1f ns wide, %0d starts: %0d edges checked, %0d violations, at %0.0f ns",
+               ns(core_width_ps[width]), core_trials - group_trials, edges - group_edges,
+               violations - group_violations, $realtime);
+    end
+
+    // Sweep short fabric resets over a read
+    for (int width = 0; width < FABRIC_WIDTHS; width++) begin
+      group_trials = fabric_trials;
+      group_edges = edges;
+      group_violations = violations;
+      for (int step = 0; FABRIC_START_FIRST_PS + step * FABRIC_START_STEP_PS <= FABRIC_START_LAST_PS; step++) begin
+        trial(1'b1, phase_ps[(2 * step + width) % PHASES], FABRIC_START_FIRST_PS + step * FABRIC_START_STEP_PS,
+              fabric_width_ps[width]);
+      end
+      $display("handshake: hresetn %0.1f ns wide, %0d starts: %0d edges checked, %0d violations, at %0.0f ns",
+               ns(fabric_width_ps[width]), fabric_trials - group_trials, edges - group_edges,
+               violations - group_violations, $realtime);
+    end
+    checking = 1'b0;
+
+    $display("handshake: %0d core reset trials, %0d fabric reset trials", core_trials, fabric_trials);
+    $display("handshake: %0d reads OKAY, %0d ERROR, %0d not ended, %0d wrong words, %0d recoveries without an OKAY",
+             reads_okay, reads_error, hangs, wrong_words, stuck);
+    $display("handshake: %0d hclk edges checked with the acknowledge high, %0d violations, closest change %0d ps before an edge",
+             edges, violations, closest_ps);
+    if (edges > 0 && violations == 0 && hangs == 0 && wrong_words == 0 && stuck == 0) begin
+      $display("HANDSHAKE PASS");
+    end else begin
+      $display("HANDSHAKE FAIL");
+    end
+    $finish;
+  end
+
+endmodule
