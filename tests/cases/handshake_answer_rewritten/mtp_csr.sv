@@ -165,8 +165,7 @@ module mtp_csr
     end
   end
 
-  // Load the answer for a new request only. It has no reset, so that a core reset never changes a
-  // word that the slave may still take.
+  // Clear the read data in reset and load the answer for a new request
   always_ff @(posedge clk) begin
     if (~rst_n) begin
       ack_rdata_q <= '0;
