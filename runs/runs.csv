@@ -69,3 +69,5 @@ ir_trial_local,2026-12-23,a18dc66,"grid rebuilt with M6 and M7 straps over both 
 ir_trial_m8,2026-12-23,a18dc66,"as ir_trial_local with M8 straps 2.0 um wide, on the eco_slew40 database; sign-off ir only",,,,,,,,"VDD 1.2504%, VDD_CH1 1.7803%, VSS 1.8907%; committed as the grid change (runs/ir_margin.rst)"
 wire_port_trial,2026-12-23,fedaac8,"make grt then make signoff in a clean clone with an empty build folder: calibrated wire model, 35% slew margins, port-leaf step (grid of eco_slew40), both ECO stages, views, full sign-off",13.1,0,7.2,0,0,16228,120344,"SIGNOFF FAIL: 25 passed; ir failed on VSS 2.4063% (old grid), clocks on one strip register at 107.8 ps clock slew and the stale port-skew row; electrical open, 28 slew pins on one ECO repeater net; port skew 29.8/30.8/32.0 ps at SS/TT/FF; setup -160.5 ps before the ECO, -18.7 after it, +13.1 after the threshold-voltage stage (runs/wire_port_trial.rst)"
 mutant_proofs,2026-12-23,490da84,"equivalence proofs of the surviving mutants (make mutant-proofs), then sign-off of design, bench and mutants",,,,,,,,"mutant 6 proved equivalent from reset with free inputs, mutant 3 under the assumption that a release names one of the 48 entries; 18 and 97 open; no mutants.keep, since a keep takes a whole module out; mutants check 27 of 30 and 19 of 20 caught (runs/mutant_proofs.rst)"
+bench_register_faults,2026-12-24,9344378,"bench (signoff --only lock,design,bench) with the new reset and rail-loss tests, on the RTL of a7ffcce and of 9344378",,,,,,,,"before the mend test=resets failed (2 of 49 fabric-reset and 9 of 148 core-reset trials one answer behind) and test=rail_loss failed (ERR_COUNT +2 for any number of clean-up writes); after it 12 of 12 runs pass (runs/bench_register_faults.rst)"
+handshake_check,2026-12-24,de327aa,"make handshake-check: Icarus, 666 core-reset and 168 fabric-reset trials, answer word against the taking edges",,,,,,,,"RTL of a7ffcce: 120 edges with the word changed 1 to 1,056 ps before an edge with the acknowledge high, HANDSHAKE FAIL; current RTL: 4,999 edges, closest change 5,557 ps before, HANDSHAKE PASS (doc/checks.rst)"
