@@ -4,16 +4,16 @@ mtp,bench_cycles_per_line,1.371
 mtp,bench_cycles_per_line_repeats,2.166
 mtp,bench_peak_window_end_ns,3502.2
 mtp,bench_peak_window_start_ns,833.4
-mtp,cell_area_um2,16111.4
-mtp,core_area_um2,53614.7
-mtp,die_area_um2,54628.3
-mtp,excepted_endpoints,472
-mtp,exceptions,25
-mtp,hold_slack_ns,0.00194
+mtp,cell_area_um2,16486.8
+mtp,core_area_um2,53823.3
+mtp,die_area_um2,54838.8
+mtp,excepted_endpoints,474
+mtp,exceptions,24
+mtp,hold_slack_ns,0.005619
 mtp,max_delays_ns,1.111
 mtp,period_ns,1.111
-mtp,power_mw,106.259
-mtp,setup_slack_ns,0.010181
-mtp,synth_cells,108036
-mtp,timed_endpoints,112628
-mtp,wire_length_um,1.07777e+06
+mtp,power_mw,106.88
+mtp,setup_slack_ns,0.017244
+mtp,synth_cells,108487
+mtp,timed_endpoints,130150
+mtp,wire_length_um,1.10478e+06

@@ -10,19 +10,20 @@ clock and channel 1 on a supply that the board can switch off.
 The placed design of run `place_clean`: link logic west, channel 0 macros south-west, the shaded
 PD_CH1 region with channel 1 and its macros, the keep-out beside its regfile, and the always-on strip
 at the east edge (picture from `flow/layout_image.tcl`, scaled down; the routed database of run
-`wire_port_trial` is doc/images/layout_final.png).
+`signoff_closure` is doc/images/layout_final.png).
 
 The block is **not signed off**. `make signoff` takes the RTL through the timing ECO and the
 threshold-voltage ECO to a routed GDS with no routing violation, the views, a full `signoff` run and
-the project's checks. In the latest run (`wire_port_trial`, a clean clone of commit fedaac8 with an
-empty build folder) every timing item passes in every mode at both corners (setup +13.1 ps at SS,
-hold +7.2 ps at FF), every port register lies within 32.0 ps of the mean clock arrival, and LVS,
-DRC, routing, grid, power, gate-level simulation, equivalence and the rtl check pass. Its verdict is
-SIGNOFF FAIL on three items, each now on the pending list (signoff/pending) with its figure: static
-drop on `VSS` (2.4063% against 2.4%, on the grid before run `ir_margin`), the clock slew of one strip
-register (107.8 ps against 60 ps at TT) and slew on one net of 28 loads behind an ECO repeater (28
-pins). The stronger grid and the clock tree's step for far registers are in the flow since and have
-not been through it. See [Status](#status).
+the project's checks. In the latest run (`signoff_closure`, the flow from an empty build folder on
+commit 50e659d) every timing item passes in every mode at both corners (setup +17.2 ps at SS, hold
++5.6 ps at FF, the shift mode with `scan_en` timed), every port register lies within 38.1 ps of the
+mean clock arrival, clock slew is at most 30.6 ps, static drop is at most 2.141% on all three rails,
+and LVS, DRC, routing, grid, power, crossings, gate-level simulation, equivalence, mutants and the
+rtl check pass. Its verdict is SIGNOFF FAIL: the die area goal failed (54,839 um2 against 54,650,
+since the outline follows the synthesized area and the register repair added cells), and the
+electrical check is open on 19 slew pins in channel 1's buffers. Both are on the pending list
+(signoff/pending) with their figures, as is the final utilization of 55.1% (52 +- 3%). See
+[Status](#status).
 
 ## Targets and results
 
@@ -31,22 +32,24 @@ figures rest on the typical-only SRAM timing and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | met: +13.1 ps at SS in `func` and `ch1off` after both ECO stages (sign-off; -18.7 ps after the timing ECO alone and -160.5 ps on the finished database, flow's figures) | `wire_port_trial` |
-| Hold, SS and FF with OCV | 8 ps uncertainty | met in every mode at both corners after both ECO stages: worst +7.2 ps at FF, +22.2 ps at SS (sign-off) | `wire_port_trial` |
+| Core clock, SS 0.63 V 100 C with OCV | 1.111 ns | met: +17.2 ps at SS in `func` and `ch1off` after both ECO stages (sign-off; -34.8 ps after the timing ECO alone and -62.5 ps on the finished database, flow's figures) | `signoff_closure` |
+| Hold, SS and FF with OCV | 8 ps uncertainty | met in every mode at both corners after both ECO stages: worst +5.6 ps at FF, +23.7 ps at SS (sign-off) | `signoff_closure` |
+| Scan shift, both clocks at 10 ns | timed in sign-off | met, with `scan_en` free and its 2,000 ps budget: worst shift setup +7,669 ps at SS, hold +31.0 ps at FF; the flow's timing of the final database read the `scan_en` paths at +34.4 ps of hold at FF | `signoff_closure` |
 | Fabric clock | 2.5 ns | worst setup slack 1,110 ps at SS in `func` | `signoff_clean` |
-| Clock tree | sign-off's port-register rule (55.6 ps), clock slew 60 ps at TT | port registers within 29.8, 30.8 and 32.0 ps of the mean at SS, TT and FF (58.4 ps at SS in run `eco_slew40`); clock slew **missed** on one strip register, 107.8 ps at TT; clock latency 388 ps at SS | `wire_port_trial` |
+| Clock tree | sign-off's port-register rule (55.6 ps), clock slew 60 ps at TT | port registers within 33.8, 36.4 and 38.1 ps of the mean at SS, TT and FF; clock slew at most 30.6 ps at TT (107.8 ps on one strip register in run `wire_port_trial`) | `signoff_closure` |
 | Throughput | at most 2.0 cycles per line | 1.371 cycles per line | bench `test=workload` |
 | Throughput with repeated lines | reported | 2.166 cycles per line | bench `test=workload` |
 | Request to DRAM command | at most 7 cycles | 6 cycles | bench `test=latency` |
-| SLVT share | at most 32% | 14.8% of logic cells in the final database | `make vt-report`, `eco_slew40` |
-| Utilization | 52% | 52% at the floorplan, 54.6% in the final database by `make vt-report` (taps counted) | `eco_slew40` |
-| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 1.370%, `VDD_CH1` 2.373%, `VSS` **2.4063%, missed** (at the byte-enable regfiles); the grid of run `ir_margin` gave 1.250%, 1.780% and 1.891% in a trial on the cells of `eco_slew40` | `wire_port_trial`, `ir_margin` |
-| Routing | clean on M2 to M7 | 0 violations after the ECO's detailed route from guides (60.7 min on 12 threads, peak 44.8 GB); sign-off's routing check, DRC deck clean, LVS passes with the two rails apart | `wire_port_trial` |
-| Cells | at most 216,000 | 108,036 synthesized, 107,006 placed, 120,344 final | `wire_port_trial` |
-| Die area | at most 54,650 um2 | 54,628 um2 (266.22 x 205.20 um) | `wire_port_trial` |
-| Bench coverage | 90% | 99.8% of lines, 99.6% of branches (sign-off's coverage check) | `eco_slew40` |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `mutant_tests_signoff` |
-| CI time | about 20 minutes | 21 min 11 s on a clean clone of commit 45aa62f with an empty HOME (20 min 33 s on db44eeb beside a sign-off run), about a minute of it the legalization that the floorplan check reads | `.ci/run` |
+| SLVT share | at most 32% | 13.9% of logic cells in the final database | `make vt-report`, `signoff_closure` |
+| Utilization | 52% (+- 3%) | 52.0% at the floorplan and after placement; **55.1%, missed**, in the final database by `make vt-report` (taps counted; 54.6% in the flow's own report) | `signoff_closure` |
+| Static IR drop at 1.25 times peak | 3% per rail (2.4% at peak) | `VDD` 1.186%, `VDD_CH1` 1.743%, `VSS` 2.141% (at a channel 1 command-output cell), on the grid of run `ir_margin` | `signoff_closure` |
+| Routing | clean on M2 to M7 | 0 violations after the ECO's detailed route from guides (about 61 min on 12 threads); sign-off's routing check (0 opens, shorts and rule violations in 124,409 nets), DRC deck clean, LVS passes with the two rails apart | `signoff_closure` |
+| Slew | Liberty limit, 320 ps | **missed**: 19 pins at SS, 13 at TT and 15 at FF, all in channel 1's write and read buffers (worst 383.3 ps at SS) | `signoff_closure` |
+| Cells | at most 216,000 | 107,353 placed, 122,740 final | `signoff_closure` |
+| Die area | at most 54,650 um2 | **54,839 um2, missed** (266.544 x 205.740 um; 54,628 um2 in run `wire_port_trial` before the register repair added cells) | `signoff_closure` |
+| Bench coverage | 90% | 100% of lines, 99.8% of branches (sign-off's coverage check) | `signoff_closure` |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `signoff_closure` |
+| CI time | about 20 minutes | 22 min 36 s on a clean clone of commit c08600f with an empty HOME, beside the sign-off of run `signoff_closure` (21 min 11 s on 45aa62f alone) | `.ci/run` |
 
 ## Using it
 
@@ -55,101 +58,113 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3. `make help` li
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | what CI runs: `make ci`, the bench with coverage and mutants beside the flow through global placement and its legalization after the domain step (`make place-legal`), then the floorplan check and `signoff --early` on that database (about 20 minutes on a clean clone, most of it synthesis and placement) |
+| `.ci/run` | what CI runs: `make ci`, the reference model's vectors, the register handshake check and the bench with coverage and mutants beside the flow through global placement and its legalization after the domain step (`make place-legal`), then the floorplan check and `signoff --early` on that database (about 20 minutes on a clean clone, most of it synthesis and placement) |
 | `make bench` | `signoff` lock, design and bench checks on the RTL |
 | `make model` | the Murphi protocol models (outside CI, needs the `rumur` package) |
 | `make synth floorplan place cts grt route finish eco vt` | the flow stage by stage, into build/flow; each stage reruns when the content of its inputs changes (`make eco-grt` stops the ECO before its detailed route) |
 | `make check-floorplan early` | the floorplan and scan targets, and `signoff --early` on the placed database |
-| `make checks` | the project's own netlist checks (doc/checks.rst) |
+| `make checks` | the project's own checks (doc/checks.rst): reset state and the register handshake on the RTL, and the netlist checks on the newest database |
 | `make pick-equiv` | the proof that the rewritten channel pick equals its earlier form |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC by mode, UPF and the IR maps, into build/views |
-| `make signoff` | every stage to GDS with both ECO stages, the views, the full `signoff` run and the project's checks (about 5 hours on 15 cores) |
+| `make signoff` | every stage to GDS with both ECO stages, the views, the full `signoff` run and the project's checks (about 3 h 20 min to the GDS and 1 h 30 min after it on 15 cores) |
 
 The documents are in doc/: the specification, the interface, the microarchitecture, the protocol
 model, the design review, the integration notes and the checks.
 
 ## Status
 
-The latest run is `wire_port_trial` (runs/wire_port_trial.rst): `make grt` and then `make signoff`
-in a clean clone of commit fedaac8 with an empty build folder, 3 h 44 min to the GDS and 81 min of
-sign-off. It brought three changes. The estimates of every stage use wire parasitics fitted to the
-extraction of a routed database (flow/wire_rc.tcl, run `wire_model`), and the placement and
-global-route repairs keep 35% slew margin, derived from the measured spread of routed over estimated
-slew. After the clock tree, port registers outside a window of the mean arrival get their leaves
-moved (run `port_skew_probe`), which left every port register within 32 ps on the routed tree. Its
-sign-off ended SIGNOFF FAIL with 25 checks passed (ir and clocks failed, electrical open on its row),
-and the three misses are on the pending list. Since that run the flow has the power grid of run
-`ir_margin`, a second round of the global-route repair and the clock tree's step for far registers;
-no run has taken them through the flow yet.
+The latest run is `signoff_closure` (runs/signoff_closure.rst): `make vt` in a clean clone of commit
+50e659d with an empty build folder (3 h 21 min to the GDS), then `make signoff` in a clean clone of
+commit c08600f on that build folder. The second commit adds only tests, checks, documents and the
+pending list, so no flow stage ran again. The run carries the register repair below, the shift
+mode's free scan enable, the power grid of run `ir_margin`, the second round of the global-route
+repair, the clock tree's step for far registers and the ECO's split of new repeater nets.
+
+The register port was repaired in that commit. Each request to the core carries a one-bit tag that
+survives a fabric reset, and the slave takes only an answer with its own request's tag. The answer
+registers have no reset and are loaded only for a new request. After a core reset the core stays not
+ready until the request falls, and the slave takes that readiness in place of the reset state. Short
+resets of either side had left the slave one answer behind, and a core reset had rewritten the answer
+while the slave could still take it. A rail-loss clean-up of n writes now adds n + 1 to ERR_COUNT
+(run `bench_register_faults`). The shift mode leaves `scan_en` free with its port budget, so its
+paths to the scan enables are timed in sign-off.
 
 The threshold-voltage stage (`make vt`, flow/eco_vt.tcl) changes no wire. Every LVT and RVT cell of
 the kit has an SLVT twin with the same outline and pins, so the stage swaps the cells of the paths
 that still miss setup at SS to SLVT, swaps the cells of paths that miss hold at FF to their slower
 RVT twins where setup allows, and keeps the ECO's routed wires and their parasitics. In run
-`wire_port_trial` it swapped 188 cells for setup (-18.7 to +13.1 ps at SS) and one driver for slew. Run `eco_clock_probe` showed that the ECO's route from guides
-loses setup in the data wires; the clock arrivals of its worst paths moved by at most 3.3 ps.
-
-The figures of the earlier clock tree are from run `signoff_packed_eco`
-(runs/signoff_packed_eco.rst), where every timing item passed after the ECO.
+`signoff_closure` it swapped 222 cells for setup (-34.8 to +17.2 ps at SS) and 23 drivers for slew.
 
 Closed:
 
 - Specification (doc/), with the plan review, the Murphi protocol models (`make model`, both pass)
   and their findings applied.
 - RTL of every unit at full size, `TRACKER_ENTRIES` = 48. **RTL freeze** is declared at commit
-  74b5b06: from now on an RTL change needs a reason from a report, a review or a failing test.
-  One change since, for the rtl check's report: the register arrays are declared packed (commit
-  bd9ebcf, runs/synth_packed_arrays.rst). The layout figures here are of that RTL.
+  74b5b06: from now on an RTL change needs a reason from a report, a review or a failing test. Two
+  changes since: the register arrays are declared packed for the rtl check's report (commit bd9ebcf,
+  runs/synth_packed_arrays.rst), and the register handshake and clean-up count repair above, for
+  failing tests (commit 50e659d, run `bench_register_faults`).
 - Testbench: 12 runs pass, every accepted request held to 227 counted cycles from acceptance to
-  answer (run `bench_wait_limit`), with coverage (99.8% of lines, 99.6% of branches in run `eco_slew40`) and mutants (27
-  of 30, 19 of 20, run `mutant_tests_signoff`) in CI. Bench, coverage, mutants and gatesim (24 of
-  24 items, on the synthesized and the final netlist) pass in the full sign-off of run `eco_slew40`.
-- The resets run of the testbench passes seeds 1 to 30 and 101, 142, 258 and 276. Its resets inside
-  an AHB write fall between core clock edges, where those four seeds had put one on an edge (run
-  `bench_reset_race`).
+  answer (run `bench_wait_limit`), with an AHB-Lite monitor in every run, 49 fabric-reset and 148
+  core-reset trials around register reads, and rail losses with 1 to 8 held writes (run
+  `bench_register_faults`). Bench, coverage (100% of lines, 99.8% of branches), mutants (27 of 30, 19 of 20) and
+  gatesim (24 of 24 items, on the synthesized and the final netlist) pass in the sign-off of run
+  `signoff_closure`.
+- Register handshake check (`make handshake-check`, in CI): the answer word never changed within
+  1,111 ps of an `hclk` edge at which the slave could take it, over 666 core-reset and 168
+  fabric-reset trials; the RTL before the repair failed it on 120 edges (run `handshake_check`).
 - Flow to GDS: floorplan (core 264.06 x 203.04 um at 52%, die 266.22 x 205.20 um, PD_CH1 region
   with an 11 um always-on strip east of it), both grids to M9 with the bump array over the strip
-  (13 `VDD`, 17 `VSS` and 5 `VDD_CH1` bumps) and M5 straps over the byte-enable regfiles, 8 scan
-  chains with a buffer at every scan port, detailed placement in the region, the clock tree with the
-  channel 1 tree in its domain (doc/specification.rst, Clock tree), repair on global routes, routing
-  on M2 to M7 with no violation, fill, GDS, the timing ECO on the routed database (flow/eco.tcl,
-  eco_route.tcl and eco_detail.tcl: repair on the extracted wires, global route of the changed nets,
-  detailed route from guides with no violation) and the threshold-voltage ECO after it.
-- Setup and hold in `func`, `ch1off` and `shift` at SS and FF (sign-off's slack check, 66 of 66
-  items, run `wire_port_trial`).
-- Port skew: every port register within 29.8, 30.8 and 32.0 ps of the mean at SS, TT and FF (run
-  `wire_port_trial`), at least 23 ps inside sign-off's rule.
-- Static drop within the limit on all three nets in run `eco_slew40` (`VDD` 1.445%, `VDD_CH1`
-  2.361%, `VSS` 2.3993% at peak, against 2.4%); the drop maps are doc/images `ir_vdd.png` and
-  `ir_vdd_ch1.png`. `VSS` misses in run `wire_port_trial` (open, below).
+  (13 `VDD`, 17 `VSS` and 5 `VDD_CH1` bumps) and M5, M6 and M7 straps over the byte-enable regfiles,
+  8 scan chains with a buffer at every scan port, detailed placement in the region, the clock tree
+  with the channel 1 tree in its domain (doc/specification.rst, Clock tree), two rounds of repair on
+  global routes, routing on M2 to M7 with no violation, fill, GDS, the timing ECO on the routed
+  database (flow/eco.tcl, eco_route.tcl and eco_detail.tcl: repair on the extracted wires, split of
+  new repeater nets, global route of the changed nets, detailed route from guides with no violation)
+  and the threshold-voltage ECO after it.
+- Setup and hold in `func`, `ch1off` and `shift` at SS and FF, the shift mode with `scan_en` timed
+  (sign-off's slack check, 66 of 66 items, run `signoff_closure`).
+- Clock tree: port registers within 33.8, 36.4 and 38.1 ps of the mean at SS, TT and FF, and clock
+  slew at most 30.6 ps at TT, with the far strip register of run `wire_port_trial` moved to a nearer
+  leaf (sign-off's clocks check, 24 of 24 items, run `signoff_closure`).
+- Static drop on all three rails within the limit on the grid of run `ir_margin`: `VDD` 1.186%,
+  `VDD_CH1` 1.743%, `VSS` 2.141% at peak, against 2.4% (run `signoff_closure`).
 - Views (`make views`): GDS, LEF, Liberty at SS and FF in sessions of their own, netlist, SPEF, SDC by
-  mode, UPF and both drop maps.
-- The project's own checks pass on the final database of run `wire_port_trial`: reset state, scan
-  shift through all 8 chains, clamps, X-propagation after a rail loss (all 180 requests answered, 94
-  on channel 0 after the loss), SLVT share (14.9%) and utilization (54.8%); each fails on its bad
-  input (doc/checks.rst). The clock skew and insertion check came after that run.
+  mode, UPF and the drop maps of `VDD` and `VDD_CH1` from the flow's own analysis (doc/images
+  `ir_vdd.png` and `ir_vdd_ch1.png`, run `signoff_closure`).
+- The project's own checks on the final database of run `signoff_closure`: reset state, the
+  register handshake, scan shift through all 8 chains, clamps, X-propagation after a rail loss and
+  the SLVT share (13.9%) pass; each fails on its bad input (doc/checks.rst). The utilization and
+  clock-tree checks fail (open, below).
 
-Open, in signoff/pending with their figures (run `wire_port_trial` unless named):
+Open, in signoff/pending with their figures (run `signoff_closure`):
 
-- Slew: 28 pins over the Liberty limit at SS, TT and FF (worst 358.0, 363.8 and 376.1 ps, against
-  320 ps), all loads of one net in the channel 1 read buffer behind a BUFx16f repeater that the ECO's
-  repair put in, 53 um across. The repair estimates its own nets from placement, and the 40% margin
-  did not cover this one (run `eco_slew40` had another such net). A bound on the length or fanout of
-  the nets that the ECO's repair leaves behind a repeater is the next step.
-- Clock slew: one strip register at 107.8 ps at TT (at most 60) on a leaf buffer 115 um west of it.
-  The clock tree step now moves registers further than 40 um from their leaf buffer, which a trial
-  on that run's tree database did for this register; not yet through the flow.
-- Static drop on `VSS`: 2.4063% at peak on the grid before run `ir_margin`. That run's grid, now in
-  the flow, gave every rail at most 1.891% in a trial on the cells of run `eco_slew40` (its straps
-  overlapped signal wires there, and it has not been routed, checked by DRC or LVS).
+- Slew: 19 pins over the Liberty limit of 320 ps at SS, 13 at TT and 15 at FF, all in channel 1's
+  write and read buffers (worst 383.3 ps at SS at the input of a repair buffer in the write buffer,
+  352.9 ps at FF on a read-buffer net). The ECO now splits each new repeater net into groups of at most 12
+  loads (327 nets in this run), and the flow still counted 35 pins over after the ECO's route and 21
+  after the threshold-voltage stage's driver swaps: a few nets have more wire than their drivers can
+  take. In run `wire_port_trial` all 28 were loads of one
+  28-load repeater net.
+- Die area: 54,839 um2 against the specification's 54,650 (goals check). The outline is sized from
+  the synthesized cell area at 52% utilization, and the register repair took synthesis from 108,036
+  to 108,490 cells, so the die grew from 266.22 x 205.20 to 266.544 x 205.740 um.
+- Utilization: 55.1% of the core in the final database against 52 +- 3% (`make vt-report`; 54.8% in
+  run `wire_port_trial`). The ECO added 1,008 slew, 535 hold and 583 split buffers. Holding the core
+  at its former size would mend the die area but raise this figure, so the ECO's added area has to
+  come down with it.
+- Clock tree check (`make clock-tree-check`): PD_CH1's registers spread up to +91.3, +83.4 and
+  +78.7 ps from their mean at SS, TT and FF (at most 55.55), skew 127.2 ps at SS (at most 111.1). No
+  step balances them among themselves after the route. PD_TOP (skew 73.9 ps at SS, insertion 350.8
+  to 424.7 ps), `hclk` and the macros pass; both domains together spread over 161.0 ps at SS
+  (reported).
 - Mutants: 3 and 6 are proved equivalent at the ports from reset (`make mutant-proofs`, outside CI;
-  mutant 3 under the assumption that every release names a tracker entry), and 18 and 97 are open
-  (runs/mutant_proofs.rst). The mutants check passes its bars with all four.
-- Clock tree check (`make clock-tree-check`, run on the final database of `wire_port_trial` after
-  that run): PD_CH1's registers spread up to +68.5 ps from their mean at SS (at most 55.55), on
-  channel 1 leaves along the region's west edge that came out about 44 ps later routed than at the
-  tree's estimate. PD_TOP (skew 79.8 ps at SS, insertion 338.6 to 418.4 ps), `hclk` and the macros
-  pass; both domains together spread over 144.0 ps at SS (reported).
-- `make signoff` of one commit with all of these fixes has not run yet; run `wire_port_trial` ran
-  from an empty build folder on commit fedaac8.
+  mutant 3 under the assumption that every release names a tracker entry), and 18 and 98 are open
+  (runs/mutant_proofs.rst, where 98 is numbered 97 from before the register repair). The mutants
+  check passes its bars with all four.
+- Weaknesses found while the interface notes were rewritten, not yet mended: the `ch1_reset` row says
+  it is high whenever channel 1 is not on, while it stays low through GOING_OFF until OFF; the
+  reference model logs an unsupported opcode ahead of a decode miss, while the RTL and the
+  specification log the decode miss; CH1_STATUS[15:8] is said to saturate at 255, which the RTL does
+  not do (the count cannot pass 81).
 - `signoff` is the project's sign-off command and a required tool. Nothing is signed off.
