@@ -114,10 +114,16 @@ set acknowledge_sync [get_pins u_ahb/u_ack_sync/*/D]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
-# Tag and read data are loaded only for a new request, so they stay put from before the acknowledge
-# rises until the slave has lowered the request, and the slave takes them only on the synchronized
-# acknowledge
-set held_answer [get_cells {u_csr/ack_rdata* u_csr/ack_tag*}]
+# The answer's tag (the captured request tag) returns through a synchronizer in the hclk domain. It
+# changes one core period before the acknowledge rises and stays until a period after it falls.
+set answer_tag_sync [get_pins u_ahb/u_tag_sync/*/D]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $answer_tag_sync
+set_false_path -hold -from [get_clocks clk] -to $answer_tag_sync
+
+# Read data are loaded only for a new request, when its acknowledge rises, so they stay put from then
+# until the next request, and the slave takes them only on the synchronized acknowledge and tag of
+# that request, two hclk periods or more after the load
+set held_answer [get_cells {u_csr/ack_rdata*}]
 set_max_delay 1111 -ignore_clock_latency -from $held_answer -to [get_clocks hclk]
 set_false_path -hold -from $held_answer -to [get_clocks hclk]
 

@@ -27,7 +27,8 @@ module mtp_ahb_slave (
   output logic        req_write,
   output logic [31:0] req_wdata,
 
-  // Acknowledge from the core domain; tag and data held while ack is high
+  // Acknowledge from the core domain. The tag changes one core period before ack rises and stays
+  // until after ack falls, and the data is held from the rise of ack until the next request.
   input  logic        ack,
   input  logic        ack_tag,
   input  logic [31:0] ack_rdata
@@ -37,6 +38,9 @@ module mtp_ahb_slave (
   localparam logic [1:0] STATE_WDATA = 2'd1;
   localparam logic [1:0] STATE_WAIT = 2'd2;
   localparam logic [1:0] STATE_ERROR = 2'd3;
+
+  // hclk periods after a fabric reset before the first request is raised
+  localparam int DRAIN_CYCLES = 6;
 
   logic [1:0]  state_q;
   logic        hreadyout_q;
@@ -48,7 +52,10 @@ module mtp_ahb_slave (
   logic        write_q;
   logic [31:0] wdata_q;
   logic        ack_sync;
+  logic        ack_tag_sync;
   logic        core_alive;
+  logic [2:0]  drain_q;
+  logic        drained;
   logic        start;
   logic        size_ok;
   logic        issue;
@@ -61,6 +68,12 @@ module mtp_ahb_slave (
     .q   (ack_sync)
   );
 
+  mtp_sync u_tag_sync (
+    .clk (hclk),
+    .d   (ack_tag),
+    .q   (ack_tag_sync)
+  );
+
   mtp_sync u_core_sync (
     .clk (hclk),
     .d   (core_ready),
@@ -70,11 +83,31 @@ module mtp_ahb_slave (
   assign start = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign size_ok = ahb_hsize == 3'b010;
 
-  // An answer is taken only when it carries the tag of the request that waits for it. An
-  // acknowledge left over from a request that a reset cut carries the other tag, and the request
-  // is lowered until that acknowledge falls.
+  // An answer is taken only when the synchronized acknowledge and the synchronized tag show the
+  // request that waits for it. The tag reaches the synchronizer before the acknowledge and leaves it
+  // after, so the two always show the same service, and the data of that service was loaded when its
+  // acknowledge rose, two hclk periods or more before the taking edge. An acknowledge left over from
+  // a request that a reset cut carries the other tag, and the request is lowered until that
+  // acknowledge falls.
   assign issue = core_alive & (((state_q == STATE_IDLE) & start & size_ok & ~ahb_hwrite) | (state_q == STATE_WDATA));
-  assign take = (state_q == STATE_WAIT) & core_alive & req_q & ack_sync & (ack_tag == tag_q);
+  assign take = (state_q == STATE_WAIT) & core_alive & req_q & ack_sync & (ack_tag_sync == tag_q);
+
+  // A fabric reset can cut a request that the core has taken or is about to take. The core sees the
+  // request fall up to three core periods late, may answer it meanwhile, and lowers that acknowledge
+  // a period later; the fall then passes the synchronizer in up to three hclk periods, under 15 ns
+  // after the request fell. The slave raises no request until DRAIN_CYCLES hclk periods after the
+  // reset ends, eight or more after the request fell, so that the cut request's answer has come and
+  // gone first. The core then serves each request once, and its answer never changes while the
+  // slave can take it.
+  always_ff @(posedge hclk) begin
+    if (~rst_n) begin
+      drain_q <= 3'(DRAIN_CYCLES);
+    end else if (~drained) begin
+      drain_q <= drain_q - 3'd1;
+    end
+  end
+
+  assign drained = drain_q == 3'd0;
 
   // Give each request a new tag. The tag survives a fabric reset, so that a new request never
   // matches the answer to one that the reset cut, and starts from 0 while the core is not ready.
@@ -109,7 +142,7 @@ module mtp_ahb_slave (
               state_q <= STATE_WDATA;
             end else begin
               state_q <= STATE_WAIT;
-              req_q <= ~ack_sync;
+              req_q <= drained & ~ack_sync;
             end
           end
         end
@@ -119,7 +152,7 @@ module mtp_ahb_slave (
             hresp_q <= 1'b1;
           end else begin
             state_q <= STATE_WAIT;
-            req_q <= ~ack_sync;
+            req_q <= drained & ~ack_sync;
           end
         end
         STATE_WAIT: begin
@@ -135,7 +168,7 @@ module mtp_ahb_slave (
           end else if (ack_sync) begin
             req_q <= 1'b0;
           end else begin
-            req_q <= 1'b1;
+            req_q <= drained;
           end
         end
         default: begin

@@ -70,7 +70,6 @@ module mtp_csr
   logic                  req_sync;
   logic [1:0]            access_q;
   logic                  ack_q;
-  logic                  ack_tag_q;
   logic [31:0]           ack_rdata_q;
   logic                  ready_q;
   logic                  tag_q;
@@ -166,16 +165,17 @@ module mtp_csr
   end
 
   // Load the answer for a new request only. It has no reset, so that a core reset never changes a
-  // word that the slave may still take.
+  // word that the slave may still take. The answer's tag is the captured request tag: it changes one
+  // period before the acknowledge rises and stays until a period after it falls, so that the slave's
+  // synchronized tag and acknowledge always show the same service.
   always_ff @(posedge clk) begin
     if (access_q == ACCESS_DO) begin
-      ack_tag_q <= tag_q;
       ack_rdata_q <= read_data;
     end
   end
 
   assign ack = ack_q;
-  assign ack_tag = ack_tag_q;
+  assign ack_tag = tag_q;
   assign ack_rdata = ack_rdata_q;
   assign ready = ready_q;
 

@@ -2,6 +2,7 @@
 """Register handshake check of the RTL in Icarus: the answer word is still while the slave can take it."""
 
 import argparse
+import concurrent.futures
 import sys
 from pathlib import Path
 
@@ -13,12 +14,32 @@ log = checks_common.Reporter("handshake")
 ROOT = checks_common.ROOT
 
 
+# Parts of the bench, run side by side: resets over single reads at the rated periods, and short fabric
+# resets over back-to-back reads at four pairs of clock periods within 2% of the rated ones
+PARTS = [("resets", ["+part=resets"])] + [(f"burst{index}", ["+part=burst", f"+period_set={index}"])
+                                          for index in range(4)]
+
+
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default="build/checks/handshake", help="work folder")
     parser.add_argument("--replace", help="folder of RTL files that replace those of the same name")
-    parser.add_argument("--timeout", type=int, default=600, help="seconds for compile and run each")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for compile and for each part")
     return parser.parse_args()
+
+
+def run_part(image, work, name, plusargs, timeout):
+    """Run one part of the bench; its verdict, or None when it ended without one."""
+    result = checks_common.run(["vvp", "-n", image, *plusargs], log, timeout, log_file=work / f"{name}.log",
+                               echo="handshake:")
+    lines = [line.strip() for line in result.stdout.splitlines() if line.strip()]
+    verdicts = [line for line in lines if line in ("HANDSHAKE PASS", "HANDSHAKE FAIL")]
+    if result.returncode != 0 or len(verdicts) != 1:
+        checks_common.show_tail(log, result.stdout)
+        log(f"part {name} ended without a verdict")
+        return None
+    log(f"part {name}: {verdicts[0]}")
+    return verdicts[0]
 
 
 def main():
@@ -39,24 +60,20 @@ def main():
         if result.returncode != 0 or not image.is_file():
             checks_common.show_tail(log, result.stdout)
             raise checks_common.CheckError("iverilog failed")
-        result = checks_common.run(["vvp", "-n", image], log, args.timeout, log_file=work / "run.log",
-                                   echo="handshake:")
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(PARTS)) as pool:
+            futures = [pool.submit(run_part, image, work, name, plusargs, args.timeout) for name, plusargs in PARTS]
+            verdicts = [future.result() for future in futures]
     except checks_common.CheckError as error:
         log(f"cannot run: {error}")
         log("HANDSHAKE FAIL")
         return 1
 
-    lines = [line.strip() for line in result.stdout.splitlines() if line.strip()]
-    verdicts = [line for line in lines if line in ("HANDSHAKE PASS", "HANDSHAKE FAIL")]
-    if result.returncode != 0 or len(verdicts) != 1:
-        checks_common.show_tail(log, result.stdout)
-        log("the simulation ended without a verdict")
-        log("HANDSHAKE FAIL")
-        return 1
-    verdict = verdicts[0]
     log(f"done in {log.elapsed():.0f} s")
-    log(verdict)
-    return 0 if verdict == "HANDSHAKE PASS" else 1
+    if all(verdict == "HANDSHAKE PASS" for verdict in verdicts):
+        log("HANDSHAKE PASS")
+        return 0
+    log("HANDSHAKE FAIL")
+    return 1
 
 
 if __name__ == "__main__":

@@ -31,7 +31,13 @@ def cases(work, design, parasitics):
     yield ("handshake-check",
            [python, scripts / "check_handshake.py", "--work", work / "handshake",
             "--replace", CASES / "handshake_answer_rewritten"],
-           [r"^handshake: violation at the hclk edge at .* -> 00000000 at ", r"^handshake: HANDSHAKE FAIL$"])
+           [r"^handshake: violation at the hclk edge at .* -> [01]00000000 at ", r"^handshake: HANDSHAKE FAIL$"])
+    yield ("handshake-left-over",
+           [python, scripts / "check_handshake.py", "--work", work / "handshake_left_over",
+            "--replace", CASES / "handshake_left_over_ack"],
+           [r"^handshake: answer taken at .* on acknowledge pulse \d+ while the core has raised pulse \d+$",
+            r"^handshake: violation at the hclk edge at .*, taken$", r"^handshake: part resets: HANDSHAKE PASS$",
+            r"^handshake: part burst0: HANDSHAKE FAIL$", r"^handshake: HANDSHAKE FAIL$"])
     yield ("scan-sim",
            [python, scripts / "check_scan.py", CASES / "scan_broken_chain.v", CASES / "scan_broken_chain.txt",
             "--work", work / "scan"],

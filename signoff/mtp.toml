@@ -70,6 +70,11 @@ reason = "the acknowledge is a level held until the request falls, and enters th
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_csr/ack_tag"]
+reason = "the answer's tag changes one core period before the acknowledge rises and stays until a period after it falls, and enters the hclk domain through u_ahb.u_tag_sync"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_csr/ready"]
 reason = "the core's readiness is a level that stays low from a core reset until the request falls, and enters the hclk domain through u_ahb.u_core_sync, so that an access met by a core reset ends with an error"
 
@@ -80,8 +85,8 @@ reason = "tag, address, write flag and write data are held while the request is 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr/ack_tag", "u_csr/ack_rdata"]
-reason = "tag and read data are loaded only for a new request and held until the request falls, and u_ahb loads them only on the synchronized acknowledge"
+from = ["u_csr/ack_rdata"]
+reason = "read data are loaded only for a new request, when its acknowledge rises, and held until the next request, and u_ahb loads them only on the synchronized acknowledge and tag of that request"
 
 # Scan
 [[inserted]]

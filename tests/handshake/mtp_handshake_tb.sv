@@ -3,9 +3,8 @@
 
 module mtp_handshake_tb;
 
-  // Clock periods and the first clk rising edge, in ps
+  // Rated clock periods, in ps. The burst part also runs at periods up to 2% away from them.
   localparam int CLK_PS = 1111;
-  localparam int CLK_FIRST_RISE_PS = 555;
   localparam int HCLK_PS = 2500;
 
   // The answer word must be still for one core period before an hclk edge that can take it
@@ -34,6 +33,24 @@ module mtp_handshake_tb;
   localparam int FABRIC_START_STEP_PS = 500;
   localparam int FABRIC_WIDTHS = 3;
   int fabric_width_ps [FABRIC_WIDTHS] = '{500, 2000, 5000};
+
+  // Burst part: a short fabric reset from 0 to 9.5 ns after the request of the first read of a run
+  // of back-to-back reads of a pipelined master rises, in steps of 500 ps, at eight phases of hclk to
+  // clk, for each pair of clock periods
+  localparam int BURST_READS = 10;
+  localparam int BURST_START_LAST_PS = 9500;
+  localparam int BURST_START_STEP_PS = 500;
+  localparam int BURST_WIDTHS = 3;
+  int burst_width_ps [BURST_WIDTHS] = '{500, 1500, 4000};
+  localparam int BURST_PHASES = 8;
+  localparam int PERIOD_SETS = 4;
+  int clk_set_ps [PERIOD_SETS] = '{1111, 1133, 1089, 1114};
+  int hclk_set_ps [PERIOD_SETS] = '{2500, 2450, 2550, 2464};
+
+  // Registers read in turn by the burst part, so that each answer differs from the one before
+  localparam int BURST_REGISTERS = 3;
+  logic [11:0] burst_address [BURST_REGISTERS] = '{12'h00C, 12'h000, 12'h004};
+  logic [31:0] burst_value [BURST_REGISTERS] = '{32'h0024_180C, 32'h4D54_5001, 32'h0000_0001};
 
   localparam int HANG_CYCLES = 200;
   localparam int RECOVERY_READS = 40;
@@ -77,26 +94,41 @@ module mtp_handshake_tb;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
 
-  // Run clk at exactly 1,111 ps
+  // Clock periods in ps, changed only between trials
+  int clk_ps = CLK_PS;
+  int hclk_ps = HCLK_PS;
+
+  function automatic real ns(input longint ps);
+    return ps / 1000.0;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  // Run clk, rising first at 555 ps
+  longint clk_rise_ps = 0;
+
   initial begin
     forever begin
-      #0.555 clk = 1'b1;
-      #0.556 clk = 1'b0;
+      #(ns(clk_ps / 2)) clk = 1'b1;
+      clk_rise_ps = now_ps();
+      #(ns(clk_ps - clk_ps / 2)) clk = 1'b0;
     end
   end
 
-  // Run hclk at 2,500 ps. A stretch lengthens one low phase, which sets the phase to clk.
+  // Run hclk. A stretch lengthens one low phase, which sets the phase to clk.
   real hclk_stretch = 0.0;
 
   initial begin
     forever begin
-      #1.25;
+      #(ns(hclk_ps / 2));
       if (hclk_stretch > 0.0) begin
         #(hclk_stretch);
         hclk_stretch = 0.0;
       end
       hclk = 1'b1;
-      #1.25 hclk = 1'b0;
+      #(ns(hclk_ps - hclk_ps / 2)) hclk = 1'b0;
     end
   end
 
@@ -203,40 +235,59 @@ module mtp_handshake_tb;
     .ahb_hresp          (ahb_hresp)
   );
 
-  function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
-  endfunction
-
-  function automatic real ns(input longint ps);
-    return ps / 1000.0;
-  endfunction
-
-  // Record every change of the answer word
-  logic [31:0] word_seen = 'x;
-  logic [31:0] word_before = 'x;
+  // Record every change of the answer word, tag and read data
+  logic [32:0] word_seen = 'x;
+  logic [32:0] word_before = 'x;
   longint      word_changed_ps = -1000000;
 
-  always @(dut.u_csr.ack_rdata) begin
+  always @(dut.u_csr.ack_tag or dut.u_csr.ack_rdata) begin
     word_before = word_seen;
-    word_seen = dut.u_csr.ack_rdata;
+    word_seen = {dut.u_csr.ack_tag, dut.u_csr.ack_rdata};
     word_changed_ps = now_ps();
   end
 
-  // Judge the word at every hclk edge where the synchronized acknowledge is high. The acknowledge is
-  // sampled before the edge updates it, and the word 1 ps after, so that a change at the edge itself
-  // counts as 0 ps before it.
+  // Number the core's acknowledge pulses, and follow each number through the slave's two-flop
+  // synchronizer, so that the pulse that the synchronized acknowledge shows is known at every edge
+  int ack_pulses = 0;
+  int ack_stage1 = 0;
+  int ack_stage2 = 0;
+
+  always @(posedge dut.u_csr.ack) begin
+    ack_pulses++;
+  end
+
+  // Judge every hclk edge where the synchronized acknowledge is high, the edges that can take the
+  // word: the word must have been still for SETTLE_PS. At an edge where the slave takes the answer,
+  // the acknowledge must also be the newest that the core raised, not one left over from an earlier
+  // service. Signals are sampled before the edge updates them, and the word 1 ps after, so that a
+  // change at the edge itself counts as 0 ps before it.
   bit     checking = 1'b0;
   int     edges = 0;
+  int     takes = 0;
   int     violations = 0;
+  int     left_over_takes = 0;
+  int     model_mismatches = 0;
   longint closest_ps = -1;
 
   always @(posedge hclk) begin : judge
     logic   ack_seen;
+    logic   take_seen;
+    int     carried;
+    int     newest;
     longint edge_ps;
     longint before_ps;
     ack_seen = dut.u_ahb.ack_sync;
+    take_seen = dut.u_ahb.take;
+    carried = ack_stage2;
+    newest = ack_pulses;
+    ack_stage2 = ack_stage1;
+    ack_stage1 = dut.u_csr.ack === 1'b1 ? ack_pulses : 0;
     edge_ps = now_ps();
     #0.001;
+    if (checking && ack_seen !== (carried != 0)) begin
+      model_mismatches++;
+      $display("handshake: the bench's synchronizer model disagrees with ack_sync at %0.3f ns", ns(edge_ps));
+    end
     if (checking && ack_seen === 1'b1) begin
       edges++;
       before_ps = edge_ps - word_changed_ps;
@@ -245,8 +296,17 @@ module mtp_handshake_tb;
       end
       if (before_ps < SETTLE_PS) begin
         violations++;
-        $display("handshake: violation at the hclk edge at %0.3f ns: ack_rdata %h -> %h at %0.3f ns, %0d ps before the edge",
-                 ns(edge_ps), word_before, word_seen, ns(word_changed_ps), before_ps);
+        $display("handshake: violation at the hclk edge at %0.3f ns: tag and ack_rdata %h -> %h at %0.3f ns, %0d ps before the edge%s",
+                 ns(edge_ps), word_before, word_seen, ns(word_changed_ps), before_ps,
+                 take_seen === 1'b1 ? ", taken" : "");
+      end
+      if (take_seen === 1'b1) begin
+        takes++;
+        if (carried != newest) begin
+          left_over_takes++;
+          $display("handshake: answer taken at %0.3f ns on acknowledge pulse %0d while the core has raised pulse %0d",
+                   ns(edge_ps), carried, newest);
+        end
       end
     end
   end
@@ -322,8 +382,8 @@ module mtp_handshake_tb;
     longint rise_ps;
     longint move_ps;
     @(negedge hclk);
-    rise_ps = now_ps() + HCLK_PS / 2;
-    move_ps = ((offset_ps - (rise_ps - CLK_FIRST_RISE_PS)) % CLK_PS + CLK_PS) % CLK_PS;
+    rise_ps = now_ps() + hclk_ps / 2;
+    move_ps = ((offset_ps - (rise_ps - clk_rise_ps)) % clk_ps + clk_ps) % clk_ps;
     hclk_stretch = ns(move_ps);
     @(posedge hclk);
   endtask
@@ -338,7 +398,7 @@ module mtp_handshake_tb;
     set_phase(offset_ps);
     fork
       begin
-        #(ns(HCLK_PS + start_ps));
+        #(ns(hclk_ps + start_ps));
         if (fabric) begin
           hresetn = 1'b0;
           #(ns(width_ps)) hresetn = 1'b1;
@@ -362,13 +422,131 @@ module mtp_handshake_tb;
     recover();
   endtask
 
+  // Back-to-back reads of a pipelined master: the address phase of each read is driven during the
+  // data phase of the one before. An answer is judged only for a read whose address phase the slave
+  // took out of reset and that no fabric reset met before it ended.
+  int fabric_resets = 0;
+  int burst_next = 0;
+
+  always @(negedge hresetn) begin
+    fabric_resets++;
+  end
+
+  task automatic burst_reads(input int count);
+    int          issued;
+    int          ended;
+    int          cycles;
+    bit          in_data;
+    bit          data_judged;
+    int          data_register;
+    int          data_resets;
+    int          address_register;
+    logic [31:0] data;
+    issued = 0;
+    ended = 0;
+    in_data = 1'b0;
+    address_register = burst_next;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= burst_address[address_register];
+    cycles = 0;
+    while (ended < count && cycles < HANG_CYCLES) begin
+      @(posedge hclk);
+      cycles++;
+      if (ahb_hreadyout === 1'b1) begin
+        cycles = 0;
+        if (in_data) begin
+          // The data phase ends at this edge
+          ended++;
+          data = ahb_hrdata;
+          if (ahb_hresp !== 1'b0) begin
+            reads_error++;
+          end else begin
+            reads_okay++;
+            if (data_judged && data_resets == fabric_resets && data !== burst_value[data_register]) begin
+              wrong_words++;
+              $display("handshake: burst read of 0x%03h ending at %0.3f ns gave %h with OKAY, expected %h",
+                       burst_address[data_register], $realtime, data, burst_value[data_register]);
+            end
+          end
+        end
+        in_data = 1'b0;
+        if (issued < count) begin
+          // The address phase is taken at this edge
+          issued++;
+          in_data = 1'b1;
+          data_register = address_register;
+          data_judged = dut.u_ahb.rst_n === 1'b1;
+          data_resets = fabric_resets;
+          address_register = (address_register + 1) % BURST_REGISTERS;
+        end
+        if (issued < count) begin
+          ahb_haddr <= burst_address[address_register];
+        end else begin
+          ahb_hsel <= 1'b0;
+          ahb_htrans <= 2'b00;
+        end
+      end
+    end
+    if (ended < count) begin
+      hangs++;
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
+      $display("handshake: burst read %0d of %0d at %0.3f ns did not end in %0d hclk cycles", ended + 1, count,
+               $realtime, HANG_CYCLES);
+    end
+    burst_next = address_register;
+  endtask
+
+  // One burst trial: a run of reads starting one hclk period after this phase edge, and a fabric
+  // reset pulse starting start_ps after the request of the first read rises
+  int burst_trials = 0;
+
+  task automatic burst_trial(input int offset_ps, input int start_ps, input int width_ps);
+    set_phase(offset_ps);
+    fork
+      begin
+        @(posedge dut.u_ahb.req);
+        #(ns(start_ps));
+        hresetn = 1'b0;
+        #(ns(width_ps)) hresetn = 1'b1;
+      end
+      begin
+        burst_reads(BURST_READS);
+      end
+    join
+    burst_trials++;
+    repeat (3) @(posedge hclk);
+    recover();
+  endtask
+
   int group_trials;
   int group_edges;
   int group_violations;
+  int group_left_over;
+  string part;
+  int period_set;
 
   initial begin
-    $display("handshake: clk %0d ps, hclk %0d ps, answer word must be still %0d ps before a taking edge",
-             CLK_PS, HCLK_PS, SETTLE_PS);
+    // The part to run: resets (core and fabric resets over single reads, rated periods) or burst
+    // (short fabric resets over back-to-back reads, at the periods of +period_set)
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "resets";
+    end
+    if (!$value$plusargs("period_set=%d", period_set)) begin
+      period_set = 0;
+    end
+    if (part != "resets" && part != "burst" || period_set < 0 || period_set >= PERIOD_SETS) begin
+      $display("handshake: unknown part %s or period set %0d", part, period_set);
+      $display("HANDSHAKE FAIL");
+      $finish;
+    end
+    if (part == "burst") begin
+      clk_ps = clk_set_ps[period_set];
+      hclk_ps = hclk_set_ps[period_set];
+    end
+    $display("handshake: part %s, clk %0d ps, hclk %0d ps, answer word must be still %0d ps before a taking edge",
+             part, clk_ps, hclk_ps, SETTLE_PS);
 
     // Release the resets apart and read both registers once
     repeat (12) @(posedge clk);
@@ -381,7 +559,7 @@ module mtp_handshake_tb;
     $display("handshake: both resets released, first reads done at %0.3f ns", $realtime);
 
     // Sweep core resets over a read
-    for (int width = 0; width < CORE_WIDTHS; width++) begin
+    for (int width = 0; part == "resets" && width < CORE_WIDTHS; width++) begin
       group_trials = core_trials;
       group_edges = edges;
       group_violations = violations;
@@ -395,7 +573,7 @@ module mtp_handshake_tb;
     end
 
     // Sweep short fabric resets over a read
-    for (int width = 0; width < FABRIC_WIDTHS; width++) begin
+    for (int width = 0; part == "resets" && width < FABRIC_WIDTHS; width++) begin
       group_trials = fabric_trials;
       group_edges = edges;
       group_violations = violations;
@@ -407,14 +585,33 @@ module mtp_handshake_tb;
                ns(fabric_width_ps[width]), fabric_trials - group_trials, edges - group_edges,
                violations - group_violations, $realtime);
     end
+    // Sweep short fabric resets over runs of back-to-back reads
+    for (int width = 0; part == "burst" && width < BURST_WIDTHS; width++) begin
+      group_trials = burst_trials;
+      group_edges = edges;
+      group_violations = violations;
+      group_left_over = left_over_takes;
+      for (int phase = 0; phase < BURST_PHASES; phase++) begin
+        for (int start_ps = 0; start_ps <= BURST_START_LAST_PS; start_ps += BURST_START_STEP_PS) begin
+          burst_trial(phase * clk_ps / BURST_PHASES, start_ps, burst_width_ps[width]);
+        end
+      end
+      $display("handshake: hresetn %0.1f ns wide over %0d-read runs, %0d trials: %0d edges checked, %0d violations, %0d answers taken on a left-over acknowledge, at %0.0f ns",
+               ns(burst_width_ps[width]), BURST_READS, burst_trials - group_trials, edges - group_edges,
+               violations - group_violations, left_over_takes - group_left_over, $realtime);
+    end
     checking = 1'b0;
 
-    $display("handshake: %0d core reset trials, %0d fabric reset trials", core_trials, fabric_trials);
+    $display("handshake: %0d core reset trials, %0d fabric reset trials, %0d burst trials", core_trials,
+             fabric_trials, burst_trials);
     $display("handshake: %0d reads OKAY, %0d ERROR, %0d not ended, %0d wrong words, %0d recoveries without an OKAY",
              reads_okay, reads_error, hangs, wrong_words, stuck);
     $display("handshake: %0d hclk edges checked with the acknowledge high, %0d violations, closest change %0d ps before an edge",
              edges, violations, closest_ps);
-    if (edges > 0 && violations == 0 && hangs == 0 && wrong_words == 0 && stuck == 0) begin
+    $display("handshake: %0d answers taken, %0d on a left-over acknowledge, %0d synchronizer model mismatches",
+             takes, left_over_takes, model_mismatches);
+    if (edges > 0 && takes > 0 && violations == 0 && left_over_takes == 0 && model_mismatches == 0 && hangs == 0 &&
+        wrong_words == 0 && stuck == 0) begin
       $display("HANDSHAKE PASS");
     end else begin
       $display("HANDSHAKE FAIL");
