@@ -115,9 +115,11 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
 # The answer's tag (the captured request tag) returns through a synchronizer in the hclk domain. It
-# changes one core period before the acknowledge rises and stays until a period after it falls.
+# changes one core period before the acknowledge rises, and the slave compares the two synchronized.
+# Bound it by half a core period, so that a new tag always reaches its synchronizer before the
+# acknowledge that it goes with, with margin for a 2% faster clk and a slow first stage.
 set answer_tag_sync [get_pins u_ahb/u_tag_sync/*/D]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $answer_tag_sync
+set_max_delay 555 -ignore_clock_latency -from [get_clocks clk] -to $answer_tag_sync
 set_false_path -hold -from [get_clocks clk] -to $answer_tag_sync
 
 # Read data are loaded only for a new request, when its acknowledge rises, so they stay put from then
