@@ -90,7 +90,8 @@ max = 2.0
 figure = "bench_command_latency_cycles"
 max = 7
 
-# Outline at 52% utilization and 1.3:1, from the frozen RTL's synthesized area
+# Outline at 52% utilization and 1.3:1, from the synthesized area of the RTL with the register
+# handshake and clean-up count repair (108,490 cells; die 54,839 um2), rounded up to 50 um2
 [[goal]]
 figure = "die_area_um2"
-max = 54650
+max = 54850
