@@ -12,7 +12,8 @@ Target                Checks                                                    
 ====================  ===================================================================  =================
 ``xreset``            no control output of ``mtp`` is unknown after both resets            RTL
 ``handshake-check``   the register answer word is still for 1,111 ps before every          RTL
-                      ``hclk`` edge that can take it, under core and fabric resets
+                      ``hclk`` edge that can take it, and no answer is taken on a
+                      left-over acknowledge, under core and fabric resets
 ``scan-sim``          a pattern shifted into each of the 8 chains comes out after the      stitched netlist
                       chain's length
 ``clamp-check``       every net leaving PD_CH1 passes exactly one clamp, enabled by the    netlist and
@@ -76,59 +77,101 @@ Register handshake check
 
 A register access crosses from ``hclk`` to ``clk`` and back by a four-phase handshake between the AHB
 slave (``u_ahb``) and the register block (``u_csr``). The slave synchronizes the acknowledge
-(``u_ahb.ack_sync``) and takes the answer word (``u_csr`` output ``ack_rdata``) at an ``hclk`` edge
-while that is high. The constraints bound the word to ``hclk`` by 1,111 ps and cut its hold check,
-because the word stays put while the slave can take it. A reset that changes the word just before
-such an edge is invisible at the ports of a zero-delay simulation, but in silicon the slave can then
-capture a mix of the old and new word. This check watches the word inside the design.
+(``u_ahb.ack_sync``) and the answer's tag, and takes the answer word (``u_csr`` outputs ``ack_tag`` and
+``ack_rdata``) at an ``hclk`` edge where both show its own request. The constraints bound the read
+data to ``hclk`` by 1,111 ps and cut their hold check, because the data stay put while the slave can
+take them. A change of the word just before such an edge is invisible at the ports of a zero-delay
+simulation, but in silicon the slave can then capture a mix of the old and new word. This check
+watches the word inside the design.
 
-``tests/handshake/mtp_handshake_tb.sv`` simulates the RTL of ``design.json`` in Icarus Verilog as
-the reset check does, with ``clk`` at 1,111 ps and ``hclk`` at 2,500 ps. It reads ``ID``
-(0x4D545001) and ``DEVLOAD`` (0x0024180C at reset) in turn, so that the word changes with every
-answer. Each read is a trial with one reset pulse, which starts at a time measured from the read's
-address phase edge:
+``tests/handshake/mtp_handshake_tb.sv`` simulates the RTL of ``design.json`` in Icarus Verilog as the
+reset check does, with ``tests/handshake/mtp_sync.sv`` in place of the synchronizer. The model keeps
+the two flops and can delay the input of each handshake synchronizer by its crossing's bound. It can
+also let a first stage whose input changed less than a window before the clock edge take the old or
+the new value, at random from a fixed seed, as a metastable flop may resolve either way. The
+testbench runs in five parts side by side, each a trial per reset pulse:
 
-===========  ===============================  ====================================  ======
-Reset        Widths, ns                       Start                                 Trials
-===========  ===============================  ====================================  ======
-``rst_n``    0.5, 1.3, 3.1, 10, 17.5, 37.5    -2.5 to 25 ns in steps of 0.25 ns     666
-``hresetn``  0.5, 2, 5                        -2.5 to 25 ns in steps of 0.5 ns      168
-===========  ===============================  ====================================  ======
+=======  ===========  ===========  =======================  ========================  ======
+Part     ``clk``, ps  ``hclk``,    Resets, width in ns      Crossing delays, ps       Trials
+                      ps                                    (window)
+=======  ===========  ===========  =======================  ========================  ======
+resets   1,111        2,500        ``rst_n`` 0.5, 1.3,      none                      834
+                                   3.1, 10, 17.5, 37.5;
+                                   ``hresetn`` 0.5, 2, 5
+burst0   1,111        2,500        ``hresetn`` 0.5, 1.5, 4  none                      480
+burst1   1,133        2,450        as burst0                request, acknowledge and  480
+                                                            readiness 1,111, tag 555
+                                                            (100 ps)
+burst2   1,089        2,550        as burst0                request 1,111, tag 555    480
+                                                            (100 ps)
+burst3   1,114        2,464        as burst0                acknowledge and           480
+                                                            readiness 1,111 (100 ps)
+=======  ===========  ===========  =======================  ========================  ======
 
-A read returns to idle, with ``ack_sync`` low again, about 18 ns after its address phase edge.
-Before each trial, one low phase of ``hclk`` is lengthened so that the edge ahead of the address
-phase falls 0, 222, 444, 667 or 889 ps after a ``clk`` edge. The trials take these phases in turn,
-shifted by one from one ``rst_n`` width to the next, so every start meets all five phases. After each
-trial the testbench reads until an answer ends OKAY.
+In the resets part each trial is one read, and the testbench reads ``ID`` (0x4D545001) and ``DEVLOAD``
+(0x0024180C at reset) in turn. A core reset starts from -2.5 to 25 ns after the read's address phase
+edge in steps of 0.25 ns (666 trials), a fabric reset in steps of 0.5 ns (168 trials). Before each
+trial one low phase of ``hclk`` is lengthened so that the edge ahead of the address phase falls 0, 222,
+444, 667 or 889 ps after a ``clk`` edge, and every start meets all five phases. In the burst parts each
+trial is a run of ten back-to-back reads of a pipelined master, which drives the next address phase
+during the data phase, over ``DEVLOAD``, ``ID`` and ``CH1_CTRL`` (0x00000001) in turn. The fabric reset
+starts 0 to 9.5 ns after ``u_ahb.req`` rises for the first read, in steps of 0.5 ns, at eight phases an
+eighth of a ``clk`` period apart. After each trial the testbench reads until an answer ends OKAY.
 
-The testbench records the time of every change of ``dut.u_csr.ack_rdata``. At every rising edge of
-``hclk`` where ``dut.u_ahb.ack_sync`` is high, the word must have last changed at least 1,111 ps
-before. A change at the edge itself counts as 0 ps. Each violation is printed as it happens, with the
-edge, the old and new word and the time before the edge. The run also fails when a read ends OKAY with
-a word other than the register's value, when an access has not ended after 200 ``hclk`` cycles, or
-when 40 reads after a trial give no OKAY. A read cut by a fabric reset is not judged, because the
-slave in reset shows ready at once. The run prints the edges checked and the violations for each
-width, then the totals, and ends with ``HANDSHAKE PASS`` or ``HANDSHAKE FAIL``. It takes about 25 s.
+The testbench records the time of every change of the tag and the read data at the register block's
+outputs. At every rising edge of ``hclk`` where ``dut.u_ahb.ack_sync`` is high, the word must have last
+changed at least 1,111 ps before, and a change at the edge itself counts as 0 ps. The testbench also
+numbers every rise of ``dut.u_csr.ack``, and the model of ``u_ahb.u_ack_sync`` carries the number through
+its two stages beside the value. At an edge where the slave takes the answer (``dut.u_ahb.take`` high),
+the pulse that the synchronized acknowledge shows must be the newest that the core raised, so an
+answer taken on an acknowledge left over from an earlier service fails. Each violation is printed as
+it happens. A part also fails when a read ends OKAY with a word other than the register's value, when
+an access has not ended after 200 ``hclk`` cycles, or when 40 reads after a trial give no OKAY. A read
+whose address phase the slave did not take out of reset, or that a fabric reset met, is not judged,
+because the slave in reset shows ready at once. Each part prints its figures per width and in total
+and ends with ``HANDSHAKE PASS`` or ``HANDSHAKE FAIL``, and the check passes when all five pass. It
+takes about a minute on five cores.
 
 ``scripts/check_handshake.py --replace FOLDER`` runs the check with the files in ``FOLDER`` in place
-of the RTL files of the same name, as ``check_xreset.py`` does. The check names only the top ports,
-``u_csr.ack_rdata`` and ``u_ahb.ack_sync``, so it also runs on the RTL before the tagged handshake:
+of the RTL files of the same name, as ``check_xreset.py`` does. ``tests/cases/handshake_left_over_ack``
+holds the slave and register block before the synchronized tag and the drain after a fabric reset.
+The figures below are from the check on the RTL of commit ``abf9022`` and with that folder:
 
-==================================================  ===========  ==========  ==========================  ======
-RTL                                                 Edges        Violations  Closest change before an    Result
-                                                    checked                  edge, ps
-==================================================  ===========  ==========  ==========================  ======
-commit 50e659d                                      4,999        0           5,557                       pass
-commit a7ffcce (``mtp``, ``mtp_ahb_slave``,         5,210        120         1                           fail
-``mtp_csr``, ``mtp_tracker``)
-==================================================  ===========  ==========  ==========================  ======
+=======  ==========  ==========  ==========  ===========  ===============  ===============
+Part     RTL         Edges       Answers     Violations   Taken on a       Closest change
+                     checked     taken                    left-over        before an edge,
+                                                          acknowledge      ps
+=======  ==========  ==========  ==========  ===========  ===============  ===============
+resets   abf9022     4,992       1,384       0            0                5,559
+burst0   abf9022     14,894      3,673       0            0                5,556
+burst1   abf9022     16,969      3,457       0            0                6,508
+burst2   abf9022     14,837      3,538       0            0                5,104
+burst3   abf9022     14,696      3,493       0            0                6,041
+resets   bad input   4,989       1,382       0            0                5,558
+burst0   bad input   14,634      3,673       90           122              836
+burst1   bad input   15,769      3,457       67           242              13
+burst2   bad input   14,181      3,531       123          121              6
+burst3   bad input   14,633      3,495       12           27               422
+=======  ==========  ==========  ==========  ===========  ===============  ===============
 
-In the older RTL a core reset set the answer to 0 in the register block's settle state, one ``clk``
-edge after the acknowledge fell, while the slave still saw the acknowledge high for two ``hclk``
-edges. All 120 violations are such changes to 0, from 1 to 1,056 ps before the edge, about 20 for
-each ``rst_n`` width. The fabric resets gave none.
+In the bad input the slave lowers its request on a left-over acknowledge after the core has taken it
+and raises it again with the same tag, so the core serves each later request twice, and the slave
+takes the answer of the second service on the synchronized pulse of the first. All its reads still
+end with the right word, because the simulation takes the new word. The 4 ns pulses give no
+violation in either RTL.
 
-The check does not cover writes, the request word that crosses the other way, or the tag.
+The slave waits six ``hclk`` periods after a fabric reset before it raises a request
+(``DRAIN_CYCLES``). With the wait set to other values in the same RTL, the check gives:
+
+=========  =============================================================  ======
+Wait       Parts that fail                                                Result
+=========  =============================================================  ======
+0          burst0 to burst3 (closest change 1 ps, 301 left-over takes)    fail
+1          burst1 (closest change 281 ps, 39 left-over takes)             fail
+2, 3, 6    none                                                           pass
+=========  =============================================================  ======
+
+The check does not cover writes or the request word that crosses the other way.
 
 Equivalence of the pick rewrite
 -------------------------------
@@ -350,6 +393,10 @@ Check                 Bad input                                                 
                       the reset synchronizer with one that never asserts
 ``handshake-check``   ``handshake_answer_rewritten/mtp_csr.sv`` sets the answer   answer word changed
                       word to 0 in core reset                                     before a taking edge
+``handshake-check``   ``handshake_left_over_ack``: slave and register block       answers taken on a
+                      without the synchronized tag and the drain after a fabric   left-over acknowledge,
+                      reset                                                       one within 1,111 ps of a
+                                                                                  change, part burst0 fails
 ``scan-sim``          ``scan_broken_chain.v`` and ``.txt``: 8 short chains,       chains 3 and 6 wrong, the
                       chain 3 skips a flop, chain 6 has an inverter in a link     other six right
 ``clamp-check``       ``clamp_faults.v`` and ``.place``: one good crossing and    6 violations, one per

@@ -320,7 +320,10 @@ Event                       Behaviour
 ``hresetn`` falls           The AHB slave returns to idle at once, ``ahb_hreadyout`` is high and no
                             transfer is taken. A register write that had already been passed to the core
                             side may or may not take effect. Link traffic is not affected.
-``hresetn`` rises           The slave takes a transfer from the third ``hclk`` edge after.
+``hresetn`` rises           The slave takes a transfer from the third ``hclk`` edge after. A register
+                            access taken before the ninth edge waits (``ahb_hreadyout`` low) and
+                            crosses to the core side at that edge, so that an access which the reset
+                            cut has left the core side first.
 AHB access in core reset    An access in core reset, or met by one, ends with an ERROR response. An
                             access whose answer the slave takes within two ``hclk`` periods and one
                             ``clk`` period after the core reset starts may instead end with OKAY and

@@ -70,14 +70,20 @@ clk      1.111 ns    port     core: link, tracker, schedulers, response, registe
 hclk     2.5 ns      port     fabric: AHB-Lite slave only
 =======  ==========  =======  ============================================================
 
-The two clocks are asynchronous. Three signals cross between them: the register request from
-``hclk`` to ``clk`` and the acknowledge back, each through a two-flop synchronizer, and the core's
-readiness into ``hclk``. The core is not ready from a core reset until the request falls. Each
-request carries a one-bit tag, and the slave takes only an answer with the tag of its own request,
-so an acknowledge left over from a request that a reset cut is never taken. The tag, address and
-write data are held stable in registers while the request crosses, and the answer's tag and read
-data from their load until the request falls. ``pwr_ch1_good`` enters the core domain through a two-flop
-synchronizer. Each crossing is bounded to one core period, 1.111 ns.
+The two clocks are asynchronous. Four signals cross between them, each through a two-flop
+synchronizer: the register request from ``hclk`` to ``clk``, and the acknowledge, the answer's tag and
+the core's readiness back. The core is not ready from a core reset until the request falls. Each
+request carries a one-bit tag, which the core returns as the answer's tag. That tag changes one core
+period before the acknowledge rises and stays until a period after it falls, and the slave takes an
+answer only when the synchronized acknowledge and tag both show its own request, so an acknowledge
+left over from a request that a reset cut is never taken. After a fabric reset the slave raises no
+request until eight ``hclk`` periods after the request fell, by which time the core has answered a
+request that the reset cut and that answer has passed the synchronizer. The core then serves each
+request once. The tag, address and write data are held stable in registers while the request
+crosses, and the read data from their load, when the acknowledge rises, until the next request.
+``pwr_ch1_good`` enters the core domain through a two-flop synchronizer. Each crossing is bounded to
+one core period, 1.111 ns, and the answer's tag to half of one, so that a new tag reaches its
+synchronizer before the acknowledge that goes with it.
 
 The channel 1 clock comes from an always-on clock gate in ``u_ch1_power``, which is closed while
 channel 1 is not on. The timing modes are ``func`` (everything on), ``ch1off`` (channel 1 isolated, by

@@ -15,9 +15,18 @@ ROOT = checks_common.ROOT
 
 
 # Parts of the bench, run side by side: resets over single reads at the rated periods, and short fabric
-# resets over back-to-back reads at four pairs of clock periods within 2% of the rated ones
-PARTS = [("resets", ["+part=resets"])] + [(f"burst{index}", ["+part=burst", f"+period_set={index}"])
-                                          for index in range(4)]
+# resets over back-to-back reads at four pairs of clock periods within 2% of the rated ones. Three
+# burst parts delay handshake crossings by their bounds (ps) and let a first stage that saw a change
+# within 100 ps resolve either way.
+PARTS = [
+    ("resets", ["+part=resets"]),
+    ("burst0", ["+part=burst", "+period_set=0"]),
+    ("burst1", ["+part=burst", "+period_set=1", "+delay_req=1111", "+delay_ack=1111", "+delay_tag=555",
+                "+delay_ready=1111", "+window=100", "+seed=1"]),
+    ("burst2", ["+part=burst", "+period_set=2", "+delay_req=1111", "+delay_tag=555", "+window=100", "+seed=2"]),
+    ("burst3", ["+part=burst", "+period_set=3", "+delay_ack=1111", "+delay_ready=1111", "+window=100",
+                "+seed=3"]),
+]
 
 
 def parse_arguments():
@@ -51,6 +60,12 @@ def main():
         checks_common.require_tool("vvp")
         files = checks_common.rtl_sources(args.replace, log)
         bench = checks_common.require_file(ROOT / "tests" / "handshake" / "mtp_handshake_tb.sv", "bench")
+
+        # Use the synchronizer model, which adds the crossing delay and a metastable first stage
+        model = checks_common.require_file(ROOT / "tests" / "handshake" / "mtp_sync.sv", "synchronizer model")
+        if not any(Path(name).name == "mtp_sync.sv" for name in files):
+            raise checks_common.CheckError("no mtp_sync.sv among the RTL files")
+        files = [model if Path(name).name == "mtp_sync.sv" else name for name in files]
         log(f"compiling {len(files)} RTL and model files with the bench")
         image = work / "handshake.vvp"
         if image.exists():
