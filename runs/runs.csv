@@ -72,3 +72,4 @@ mutant_proofs,2026-12-23,490da84,"equivalence proofs of the surviving mutants (m
 bench_register_faults,2026-12-24,9344378,"bench (signoff --only lock,design,bench) with the new reset and rail-loss tests, on the RTL of a7ffcce and of 9344378",,,,,,,,"before the mend test=resets failed (2 of 49 fabric-reset and 9 of 148 core-reset trials one answer behind) and test=rail_loss failed (ERR_COUNT +2 for any number of clean-up writes); after it 12 of 12 runs pass (runs/bench_register_faults.rst)"
 handshake_check,2026-12-24,de327aa,"make handshake-check: Icarus, 666 core-reset and 168 fabric-reset trials, answer word against the taking edges",,,,,,,,"RTL of a7ffcce: 120 edges with the word changed 1 to 1,056 ps before an edge with the acknowledge high, HANDSHAKE FAIL; current RTL: 4,999 edges, closest change 5,557 ps before, HANDSHAKE PASS (doc/checks.rst)"
 signoff_closure,2026-12-24,50e659d,"make vt in a clean clone with an empty build folder (register repair, free scan_en in shift, grid of ir_margin, two global-route repair rounds, far-register step, ECO split of new repeater nets), then make signoff --record in a clean clone of c08600f on that build",17.2,0,5.6,0,0,16487,122740,"SIGNOFF FAIL: 25 passed; goals failed on die_area_um2 54,839 (at most 54,650, outline follows the synthesized area); electrical open, 19/13/15 slew pins at SS/TT/FF in channel 1's buffers; slack 66/66 with scan_en timed in shift; port skew 33.8/36.4/38.1 ps; clock slew 30.6 ps; drop 1.186/1.743/2.141%; checks: vt-report utilization 55.1% and clock-tree PD_CH1 +91.3 ps fail (runs/signoff_closure.rst)"
+handshake_left_over,2026-12-24,1f1061a,"make handshake-check with burst parts and the synchronizer model (crossing delays, 100 ps metastable window), on the RTL of 782025d and abf9022 and on abf9022 with drains of 0 to 3; signoff --only lock,design,bench,coverage,mutants on abf9022",,,,,,,,"before the mend the four burst parts fail (closest change 6 ps before a taking edge, 512 answers taken on a left-over acknowledge); after it all five parts pass (closest 5,104 ps); drain 0 and 1 fail, 2, 3 and 6 pass; bench 16 of 16, coverage 100% lines, mutants 27 of 30 and 19 of 20 (runs/handshake_left_over.rst)"
