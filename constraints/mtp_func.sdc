@@ -104,8 +104,9 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to $request_sy
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
 # Tag, address, write flag and write data stay put while the request is high, and the core domain
-# takes them only once it has seen the synchronized request
-set request_capture [get_cells {u_csr/tag_q* u_csr/address_q* u_csr/write_q* u_csr/wdata_q*}]
+# takes them only once it has seen the synchronized request. The captured tag drives the answer's tag
+# output, whose name synthesis gives the flop.
+set request_capture [get_cells {u_csr/ack_tag* u_csr/address_q* u_csr/write_q* u_csr/wdata_q*}]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to $request_capture
 set_false_path -hold -from [get_clocks hclk] -to $request_capture
 
