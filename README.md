@@ -80,14 +80,19 @@ pending list, so no flow stage ran again. The run carries the register repair be
 mode's free scan enable, the power grid of run `ir_margin`, the second round of the global-route
 repair, the clock tree's step for far registers and the ECO's split of new repeater nets.
 
-The register port was repaired in that commit. Each request to the core carries a one-bit tag that
-survives a fabric reset, and the slave takes only an answer with its own request's tag. The answer
-registers have no reset and are loaded only for a new request. After a core reset the core stays not
-ready until the request falls, and the slave takes that readiness in place of the reset state. Short
-resets of either side had left the slave one answer behind, and a core reset had rewritten the answer
-while the slave could still take it. A rail-loss clean-up of n writes now adds n + 1 to ERR_COUNT
-(run `bench_register_faults`). The shift mode leaves `scan_en` free with its port budget, so its
-paths to the scan enables are timed in sign-off.
+The register port pairs each answer with its request from synchronized signals. Each request to the
+core carries a one-bit tag that survives a fabric reset. The register block returns it as the
+answer's tag, which changes a core period before the acknowledge rises and crosses through its own
+synchronizer, and the slave takes an answer only when the synchronized acknowledge and tag both show
+its own request. After a fabric reset the slave raises no request until eight `hclk` periods after
+the request fell, so the answer to a request that the reset cut has passed first, and the core serves
+each request once (commit abf9022, run `handshake_left_over`). Before that, a short fabric reset
+made the core serve every following request twice, and the slave took answers that had changed less
+than 1,111 ps before. The answer registers have no reset and are loaded only for a new request. After
+a core reset the core stays not ready until the request falls, and the slave takes that readiness in
+place of the reset state. A rail-loss clean-up of n writes adds n + 1 to ERR_COUNT (run
+`bench_register_faults`). The shift mode leaves `scan_en` free with its port budget, so its paths to
+the scan enables are timed in sign-off.
 
 The threshold-voltage stage (`make vt`, flow/eco_vt.tcl) changes no wire. Every LVT and RVT cell of
 the kit has an SLVT twin with the same outline and pins, so the stage swaps the cells of the paths
@@ -100,10 +105,12 @@ Closed:
 - Specification (doc/), with the plan review, the Murphi protocol models (`make model`, both pass)
   and their findings applied.
 - RTL of every unit at full size, `TRACKER_ENTRIES` = 48. **RTL freeze** is declared at commit
-  74b5b06: from now on an RTL change needs a reason from a report, a review or a failing test. Two
+  74b5b06: from now on an RTL change needs a reason from a report, a review or a failing test. Three
   changes since: the register arrays are declared packed for the rtl check's report (commit bd9ebcf,
-  runs/synth_packed_arrays.rst), and the register handshake and clean-up count repair above, for
-  failing tests (commit 50e659d, run `bench_register_faults`).
+  runs/synth_packed_arrays.rst), the register handshake and clean-up count repair above, for
+  failing tests (commit 50e659d, run `bench_register_faults`), and the synchronized answer tag and
+  the drain after a fabric reset, for the failing handshake check (commit abf9022, run
+  `handshake_left_over`).
 - Testbench: 12 runs pass, every accepted request held to 227 counted cycles from acceptance to
   answer (run `bench_wait_limit`), with an AHB-Lite monitor in every run, 49 fabric-reset and 148
   core-reset trials around register reads, and rail losses with 1 to 8 held writes (run
@@ -111,8 +118,12 @@ Closed:
   gatesim (24 of 24 items, on the synthesized and the final netlist) pass in the sign-off of run
   `signoff_closure`.
 - Register handshake check (`make handshake-check`, in CI): the answer word never changed within
-  1,111 ps of an `hclk` edge at which the slave could take it, over 666 core-reset and 168
-  fabric-reset trials; the RTL before the repair failed it on 120 edges (run `handshake_check`).
+  1,111 ps of an `hclk` edge at which the slave could take it, and no answer was taken on a left-over
+  acknowledge, over 834 reset trials around single reads and 1,920 short fabric resets over runs of
+  back-to-back reads, at four clock period pairs within 2% of the rated ones and with the crossings
+  delayed by their bounds; closest change 5,104 ps before such an edge. The RTL before the mend
+  fails all four burst parts (closest 6 ps, 512 answers taken on a left-over acknowledge; run
+  `handshake_left_over`).
 - Flow to GDS: floorplan (core 264.06 x 203.04 um at 52%, die 266.22 x 205.20 um, PD_CH1 region
   with an 11 um always-on strip east of it), both grids to M9 with the bump array over the strip
   (13 `VDD`, 17 `VSS` and 5 `VDD_CH1` bumps) and M5, M6 and M7 straps over the byte-enable regfiles,
