@@ -10,7 +10,7 @@ clock and channel 1 on a supply that the board can switch off.
 The placed design of run `place_clean`: link logic west, channel 0 macros south-west, the shaded
 PD_CH1 region with channel 1 and its macros, the keep-out beside its regfile, and the always-on strip
 at the east edge (picture from `flow/layout_image.tcl`, scaled down; the routed database of run
-`signoff_closure` is doc/images/layout_final.png).
+`signoff_handshake` is doc/images/layout_final.png).
 
 The block is **not signed off**. `make signoff` takes the RTL through the timing ECO and the
 threshold-voltage ECO to a routed GDS with no routing violation, the views, a full `signoff` run and
