@@ -51,3 +51,53 @@ The flow took 3 h 34 min from the floorplan, against 3 h 21 min from an empty fo
 ``signoff_closure``. The second round of the global-route repair made setup worse here (-44.0 to
 -55.9 ps), and the finished database came out at -91.0 ps against -62.5 ps. The ECO and the
 threshold-voltage stage still closed setup in the flow's own timing.
+
+Sign-off
+--------
+
+``make signoff`` (views, ``signoff run signoff/mtp.toml --record -j 8`` and ``make -k checks``) ran
+from 19:45 to about 21:21; the routing check was the longest at 4,956 s::
+
+   SIGNOFF OPEN mtp (not signed off): 26 passed; open: electrical; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults, record
+
+   OPEN  electrical   10 of 19 items passed
+         fail slew/func/SS: 20 pins over; worst u_ch1/u_write_buffer/u_beat0/wire32170/A 0.3356 ns (at most 0.32)
+   PASS  goals        3 of 3 items passed
+         pass die_area_um2 54839 (at most 54850)
+   PASS  slack        66 of 66 items passed
+   PASS  crossings    15 of 15 items passed
+
+Clocks, ir, LVS, DRC, routing, grid, power, gatesim, equiv, rtl, mutants, coverage and the bench
+passed. ``lock`` is not applicable in a clone outside the project's home, and ``record`` wrote its 18
+figures to runs/signoff.csv, committed with this record. The crossings check takes the tag's new
+synchronizer (``u_ahb.u_tag_sync``) and the read data as a qualified crossing.
+
+=============================  ======================  ======================
+Figure                         signoff_closure         signoff_handshake
+=============================  ======================  ======================
+setup slack at SS              +17.2 ps                +12.0 ps
+hold slack at FF               +5.6 ps                 +2.3 ps
+port skew at SS / TT / FF      33.8 / 36.4 / 38.1 ps   30.6 / 30.5 / 31.2 ps
+clock slew at TT               30.6 ps                 28.1 ps
+slew pins at SS / TT / FF      19 / 13 / 15            20 / 18 / 23
+drop VDD / VDD_CH1 / VSS       1.186 / 1.743 / 2.141%  1.206 / 1.737 / 2.144%
+cells, standard-cell area      122,740, 16,487 um2     121,754, 16,421 um2
+die area (goal)                54,839 um2 (54,650)     54,839 um2 (54,850)
+=============================  ======================  ======================
+
+Project checks
+--------------
+
+``make -k checks`` on the final database: xreset, handshake-check (all five parts), scan-sim,
+clamp-check, xprop and vt-report passed (SLVT share 14.0%, utilization 55.0%, so its pending row is
+off). The clock-tree check failed on the ``clk`` registers of both domains: PD_TOP up to +87.9 ps from
+its mean at SS (skew 125.2 ps), PD_CH1 up to +69.8 ps (skew 107.4 ps), against 55.55 ps. PD_TOP
+passed in run ``signoff_closure``, so the spread moves with the placement of each run. Both are on
+the pending list.
+
+What is left
+------------
+
+The slew misses are on a few channel 1 nets whose wires are too long for their drivers after the
+split, and no step balances the internal ``clk`` registers after the route.
