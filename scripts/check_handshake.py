@@ -15,9 +15,10 @@ ROOT = checks_common.ROOT
 
 
 # Parts of the bench, run side by side: resets over single reads at the rated periods, and short fabric
-# resets over back-to-back reads at four pairs of clock periods within 2% of the rated ones. Three
-# burst parts delay handshake crossings by their bounds (ps) and let a first stage that saw a change
-# within 100 ps resolve either way.
+# and core resets over back-to-back reads at four pairs of clock periods within 2% of the rated ones.
+# Four burst parts delay handshake crossings (ps), by their bounds or within them, and three of them
+# let a first stage that saw a change within 100 ps resolve either way. burst4 has plain synchronizers
+# with only the core's readiness 1,000 ps late.
 PARTS = [
     ("resets", ["+part=resets"]),
     ("burst0", ["+part=burst", "+period_set=0"]),
@@ -26,6 +27,9 @@ PARTS = [
     ("burst2", ["+part=burst", "+period_set=2", "+delay_req=1111", "+delay_tag=555", "+window=100", "+seed=2"]),
     ("burst3", ["+part=burst", "+period_set=3", "+delay_ack=1111", "+delay_ready=1111", "+window=100",
                 "+seed=3"]),
+    ("burst4", ["+part=burst", "+period_set=0", "+delay_ready=1000"]),
+    ("burst5", ["+part=burst", "+period_set=2", "+delay_ready=1111", "+delay_ack=300", "+delay_tag=150",
+                "+delay_req=700", "+window=100", "+seed=5"]),
 ]
 
 

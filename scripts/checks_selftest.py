@@ -38,6 +38,14 @@ def cases(work, design, parasitics):
            [r"^handshake: answer taken at .* on acknowledge pulse \d+ while the core has raised pulse \d+$",
             r"^handshake: violation at the hclk edge at .*, taken$", r"^handshake: part resets: HANDSHAKE PASS$",
             r"^handshake: part burst0: HANDSHAKE FAIL$", r"^handshake: HANDSHAKE FAIL$"])
+    yield ("handshake-core-reset",
+           [python, scripts / "check_handshake.py", "--work", work / "handshake_core_reset",
+            "--replace", CASES / "handshake_core_reset_drop"],
+           [r"^handshake: burst read of 0x[0-9a-f]{3} ending at .* gave [0-9a-f]{8} with OKAY, expected ",
+            r"^handshake: the core captured the request at .* ps after the slave changed its word$",
+            r"^handshake: answer taken at .* on acknowledge pulse \d+ while the core has raised pulse \d+$",
+            r"^handshake: part resets: HANDSHAKE PASS$", r"^handshake: part burst4: HANDSHAKE FAIL$",
+            r"^handshake: HANDSHAKE FAIL$"])
     yield ("scan-sim",
            [python, scripts / "check_scan.py", CASES / "scan_broken_chain.v", CASES / "scan_broken_chain.txt",
             "--work", work / "scan"],

@@ -36,13 +36,19 @@ module mtp_handshake_tb;
 
   // Burst part: a short fabric reset from 0 to 9.5 ns after the request of the first read of a run
   // of back-to-back reads of a pipelined master rises, in steps of 500 ps, at eight phases of hclk to
-  // clk, for each pair of clock periods
+  // clk, for each pair of clock periods; then a short core reset from 0 to 9.75 ns after that rise,
+  // in steps of 250 ps, at four phases
   localparam int BURST_READS = 10;
   localparam int BURST_START_LAST_PS = 9500;
   localparam int BURST_START_STEP_PS = 500;
   localparam int BURST_WIDTHS = 3;
   int burst_width_ps [BURST_WIDTHS] = '{500, 1500, 4000};
   localparam int BURST_PHASES = 8;
+  localparam int BURST_CORE_START_LAST_PS = 9750;
+  localparam int BURST_CORE_START_STEP_PS = 250;
+  localparam int BURST_CORE_WIDTHS = 4;
+  int burst_core_width_ps [BURST_CORE_WIDTHS] = '{500, 1500, 4000, 6000};
+  localparam int BURST_CORE_PHASES = 4;
   localparam int PERIOD_SETS = 4;
   int clk_set_ps [PERIOD_SETS] = '{1111, 1133, 1089, 1114};
   int hclk_set_ps [PERIOD_SETS] = '{2500, 2450, 2550, 2464};
@@ -51,6 +57,15 @@ module mtp_handshake_tb;
   localparam int BURST_REGISTERS = 3;
   logic [11:0] burst_address [BURST_REGISTERS] = '{12'h00C, 12'h000, 12'h004};
   logic [31:0] burst_value [BURST_REGISTERS] = '{32'h0024_180C, 32'h4D54_5001, 32'h0000_0001};
+
+  // The request word must be still for one core period before a core edge that captures it, so that
+  // it has crossed on its bounded path, however late within the bound
+  localparam int CAPTURE_SETTLE_PS = 1111;
+
+  // An access that no core reset holds or meets may still end with ERROR when its address phase is
+  // taken up to this long after rst_n rises: the slave learns of the reset through its readiness
+  // synchronizer, and the core is ready again only once it has seen the cut request fall
+  localparam int ERROR_WINDOW_PS = 30000;
 
   localparam int HANG_CYCLES = 200;
   localparam int RECOVERY_READS = 40;
@@ -302,6 +317,75 @@ module mtp_handshake_tb;
     end
   end
 
+  // Record every change of the request word at the slave, and judge every core edge that captures it:
+  // the word must have been still for CAPTURE_SETTLE_PS. Signals are sampled before the edge updates
+  // them, and the word 1 ps after, as above.
+  longint request_changed_ps = -1000000;
+  int     captures = 0;
+  int     capture_violations = 0;
+  longint capture_closest_ps = -1;
+
+  always @(dut.u_ahb.req_tag or dut.u_ahb.req_address or dut.u_ahb.req_write or dut.u_ahb.req_wdata) begin
+    request_changed_ps = now_ps();
+  end
+
+  always @(posedge clk) begin : judge_capture
+    logic   capture_seen;
+    longint edge_ps;
+    longint before_ps;
+    capture_seen = dut.u_csr.access_q === 2'd1 && dut.u_csr.req_sync === 1'b1;
+    edge_ps = now_ps();
+    #0.001;
+    if (checking && capture_seen) begin
+      captures++;
+      before_ps = edge_ps - request_changed_ps;
+      if (capture_closest_ps < 0 || before_ps < capture_closest_ps) begin
+        capture_closest_ps = before_ps;
+      end
+      if (before_ps < CAPTURE_SETTLE_PS) begin
+        capture_violations++;
+        $display("handshake: the core captured the request at %0.3f ns, %0d ps after the slave changed its word",
+                 ns(edge_ps), before_ps);
+      end
+    end
+  end
+
+  // Core resets seen, for judging ERROR responses
+  int     core_resets = 0;
+  longint core_release_ps = -1000000;
+  int     errors_late = 0;
+  int     errors_outside = 0;
+  longint error_latest_ps = -1;
+
+  always @(negedge rst_n) begin
+    core_resets++;
+  end
+
+  always @(posedge rst_n) begin
+    core_release_ps = now_ps();
+  end
+
+  // Judge an access that ended with ERROR. It may, if the core reset held it at its address phase or
+  // met it before it ended; otherwise its address phase must lie within ERROR_WINDOW_PS after rst_n
+  // last rose.
+  task automatic judge_error(input longint address_ps, input bit held, input int resets_before,
+                             input logic [11:0] address);
+    longint after_ps;
+    if (held || core_resets != resets_before) begin
+      return;
+    end
+    errors_late++;
+    after_ps = address_ps - core_release_ps;
+    if (after_ps > error_latest_ps) begin
+      error_latest_ps = after_ps;
+    end
+    if (after_ps > ERROR_WINDOW_PS) begin
+      errors_outside++;
+      $display("handshake: read of 0x%03h taken at %0.3f ns, %0d ps after rst_n rose, ended with ERROR",
+               address, ns(address_ps), after_ps);
+    end
+  endtask
+
   // Read one register. An access still waiting after HANG_CYCLES is cut short and counted.
   int reads_okay = 0;
   int reads_error = 0;
@@ -309,11 +393,17 @@ module mtp_handshake_tb;
   int wrong_words = 0;
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic okay);
-    int cycles;
+    int     cycles;
+    longint address_ps;
+    bit     held;
+    int     resets_before;
     ahb_hsel <= 1'b1;
     ahb_htrans <= 2'b10;
     ahb_haddr <= address;
     do @(posedge hclk); while (ahb_hreadyout !== 1'b1);
+    address_ps = now_ps();
+    held = rst_n !== 1'b1;
+    resets_before = core_resets;
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
     cycles = 0;
@@ -331,6 +421,7 @@ module mtp_handshake_tb;
       reads_okay++;
     end else begin
       reads_error++;
+      judge_error(address_ps, held, resets_before, address);
     end
   endtask
 
@@ -431,6 +522,9 @@ module mtp_handshake_tb;
     bit          data_judged;
     int          data_register;
     int          data_resets;
+    longint      data_address_ps;
+    bit          data_held;
+    int          data_core_resets;
     int          address_register;
     logic [31:0] data;
     issued = 0;
@@ -452,6 +546,7 @@ module mtp_handshake_tb;
           data = ahb_hrdata;
           if (ahb_hresp !== 1'b0) begin
             reads_error++;
+            judge_error(data_address_ps, data_held, data_core_resets, burst_address[data_register]);
           end else begin
             reads_okay++;
             if (data_judged && data_resets == fabric_resets && data !== burst_value[data_register]) begin
@@ -469,6 +564,9 @@ module mtp_handshake_tb;
           data_register = address_register;
           data_judged = dut.u_ahb.rst_n === 1'b1;
           data_resets = fabric_resets;
+          data_address_ps = now_ps();
+          data_held = rst_n !== 1'b1;
+          data_core_resets = core_resets;
           address_register = (address_register + 1) % BURST_REGISTERS;
         end
         if (issued < count) begin
@@ -489,24 +587,34 @@ module mtp_handshake_tb;
     burst_next = address_register;
   endtask
 
-  // One burst trial: a run of reads starting one hclk period after this phase edge, and a fabric
-  // reset pulse starting start_ps after the request of the first read rises
+  // One burst trial: a run of reads starting one hclk period after this phase edge, and a fabric or
+  // core reset pulse starting start_ps after the request of the first read rises
   int burst_trials = 0;
+  int burst_core_trials = 0;
 
-  task automatic burst_trial(input int offset_ps, input int start_ps, input int width_ps);
+  task automatic burst_trial(input bit fabric, input int offset_ps, input int start_ps, input int width_ps);
     set_phase(offset_ps);
     fork
       begin
         @(posedge dut.u_ahb.req);
         #(ns(start_ps));
-        hresetn = 1'b0;
-        #(ns(width_ps)) hresetn = 1'b1;
+        if (fabric) begin
+          hresetn = 1'b0;
+          #(ns(width_ps)) hresetn = 1'b1;
+        end else begin
+          rst_n = 1'b0;
+          #(ns(width_ps)) rst_n = 1'b1;
+        end
       end
       begin
         burst_reads(BURST_READS);
       end
     join
-    burst_trials++;
+    if (fabric) begin
+      burst_trials++;
+    end else begin
+      burst_core_trials++;
+    end
     repeat (3) @(posedge hclk);
     recover();
   endtask
@@ -515,6 +623,8 @@ module mtp_handshake_tb;
   int group_edges;
   int group_violations;
   int group_left_over;
+  int group_wrong;
+  int group_captures;
   string part;
   int period_set;
 
@@ -584,24 +694,46 @@ module mtp_handshake_tb;
       group_left_over = left_over_takes;
       for (int phase = 0; phase < BURST_PHASES; phase++) begin
         for (int start_ps = 0; start_ps <= BURST_START_LAST_PS; start_ps += BURST_START_STEP_PS) begin
-          burst_trial(phase * clk_ps / BURST_PHASES, start_ps, burst_width_ps[width]);
+          burst_trial(1'b1, phase * clk_ps / BURST_PHASES, start_ps, burst_width_ps[width]);
         end
       end
       $display("handshake: hresetn %0.1f ns wide over %0d-read runs, %0d trials: %0d edges checked, %0d violations, %0d answers taken on a left-over acknowledge, at %0.0f ns",
                ns(burst_width_ps[width]), BURST_READS, burst_trials - group_trials, edges - group_edges,
                violations - group_violations, left_over_takes - group_left_over, $realtime);
     end
+    // Sweep short core resets over runs of back-to-back reads
+    for (int width = 0; part == "burst" && width < BURST_CORE_WIDTHS; width++) begin
+      group_trials = burst_core_trials;
+      group_edges = edges;
+      group_violations = violations;
+      group_left_over = left_over_takes;
+      group_wrong = wrong_words;
+      group_captures = capture_violations;
+      for (int phase = 0; phase < BURST_CORE_PHASES; phase++) begin
+        for (int start_ps = 0; start_ps <= BURST_CORE_START_LAST_PS; start_ps += BURST_CORE_START_STEP_PS) begin
+          burst_trial(1'b0, phase * clk_ps / BURST_CORE_PHASES, start_ps, burst_core_width_ps[width]);
+        end
+      end
+      $display("handshake: rst_n %0.1f ns wide over %0d-read runs, %0d trials: %0d edges checked, %0d violations, %0d answers taken on a left-over acknowledge, %0d wrong words, %0d captures of a changing request, at %0.0f ns",
+               ns(burst_core_width_ps[width]), BURST_READS, burst_core_trials - group_trials, edges - group_edges,
+               violations - group_violations, left_over_takes - group_left_over, wrong_words - group_wrong,
+               capture_violations - group_captures, $realtime);
+    end
     checking = 1'b0;
 
-    $display("handshake: %0d core reset trials, %0d fabric reset trials, %0d burst trials", core_trials,
-             fabric_trials, burst_trials);
+    $display("handshake: %0d core reset trials, %0d fabric reset trials, %0d burst trials with a fabric reset, %0d with a core reset",
+             core_trials, fabric_trials, burst_trials, burst_core_trials);
     $display("handshake: %0d reads OKAY, %0d ERROR, %0d not ended, %0d wrong words, %0d recoveries without an OKAY",
              reads_okay, reads_error, hangs, wrong_words, stuck);
     $display("handshake: %0d hclk edges checked with the acknowledge high, %0d violations, closest change %0d ps before an edge",
              edges, violations, closest_ps);
     $display("handshake: %0d answers taken, %0d on a left-over acknowledge", takes, left_over_takes);
-    if (edges > 0 && takes > 0 && violations == 0 && left_over_takes == 0 && hangs == 0 && wrong_words == 0 &&
-        stuck == 0) begin
+    $display("handshake: %0d core captures of the request checked, %0d of a word changed less than %0d ps before, closest change %0d ps before",
+             captures, capture_violations, CAPTURE_SETTLE_PS, capture_closest_ps);
+    $display("handshake: %0d reads ended with ERROR that no core reset held or met, latest taken %0d ps after rst_n rose, %0d past %0d ps",
+             errors_late, error_latest_ps, errors_outside, ERROR_WINDOW_PS);
+    if (edges > 0 && takes > 0 && captures > 0 && violations == 0 && left_over_takes == 0 && hangs == 0 &&
+        wrong_words == 0 && stuck == 0 && capture_violations == 0 && errors_outside == 0) begin
       $display("HANDSHAKE PASS");
     end else begin
       $display("HANDSHAKE FAIL");
