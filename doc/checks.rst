@@ -12,8 +12,10 @@ Target                Checks                                                    
 ====================  ===================================================================  =================
 ``xreset``            no control output of ``mtp`` is unknown after both resets            RTL
 ``handshake-check``   the register answer word is still for 1,111 ps before every          RTL
-                      ``hclk`` edge that can take it, and no answer is taken on a
-                      left-over acknowledge, under core and fabric resets
+                      ``hclk`` edge that can take it, the request word for 1,111 ps
+                      before every ``clk`` edge that captures it, no answer is taken
+                      on a left-over acknowledge, and no read ends OKAY with another
+                      value, under core and fabric resets
 ``scan-sim``          a pattern shifted into each of the 8 chains comes out after the      stitched netlist
                       chain's length
 ``clamp-check``       every net leaving PD_CH1 passes exactly one clamp, enabled by the    netlist and
@@ -89,24 +91,29 @@ reset check does, with ``tests/handshake/mtp_sync.sv`` in place of the synchroni
 the two flops and can delay the input of each handshake synchronizer by its crossing's bound. It can
 also let a first stage whose input changed less than a window before the clock edge take the old or
 the new value, at random from a fixed seed, as a metastable flop may resolve either way. The
-testbench runs in five parts side by side, each a trial per reset pulse:
+testbench runs in seven parts side by side, each a trial per reset pulse:
 
-=======  ===========  ===========  =======================  ========================  ======
-Part     ``clk``, ps  ``hclk``,    Resets, width in ns      Crossing delays, ps       Trials
-                      ps                                    (window)
-=======  ===========  ===========  =======================  ========================  ======
-resets   1,111        2,500        ``rst_n`` 0.5, 1.3,      none                      834
+=======  ===========  ===========  =========================  ========================  ======
+Part     ``clk``, ps  ``hclk``,    Resets, width in ns        Crossing delays, ps       Trials
+                      ps                                      (window)
+=======  ===========  ===========  =========================  ========================  ======
+resets   1,111        2,500        ``rst_n`` 0.5, 1.3,        none                      834
                                    3.1, 10, 17.5, 37.5;
                                    ``hresetn`` 0.5, 2, 5
-burst0   1,111        2,500        ``hresetn`` 0.5, 1.5, 4  none                      480
-burst1   1,133        2,450        as burst0                request, acknowledge and  480
-                                                            readiness 1,111, tag 555
-                                                            (100 ps)
-burst2   1,089        2,550        as burst0                request 1,111, tag 555    480
-                                                            (100 ps)
-burst3   1,114        2,464        as burst0                acknowledge and           480
-                                                            readiness 1,111 (100 ps)
-=======  ===========  ===========  =======================  ========================  ======
+burst0   1,111        2,500        ``hresetn`` 0.5, 1.5, 4;   none                      1,120
+                                   ``rst_n`` 0.5, 1.5, 4, 6
+burst1   1,133        2,450        as burst0                  request, acknowledge and  1,120
+                                                              readiness 1,111, tag 555
+                                                              (100 ps)
+burst2   1,089        2,550        as burst0                  request 1,111, tag 555    1,120
+                                                              (100 ps)
+burst3   1,114        2,464        as burst0                  acknowledge and           1,120
+                                                              readiness 1,111 (100 ps)
+burst4   1,111        2,500        as burst0                  readiness 1,000           1,120
+burst5   1,089        2,550        as burst0                  readiness 1,111, request  1,120
+                                                              700, acknowledge 300,
+                                                              tag 150 (100 ps)
+=======  ===========  ===========  =========================  ========================  ======
 
 In the resets part each trial is one read, and the testbench reads ``ID`` (0x4D545001) and ``DEVLOAD``
 (0x0024180C at reset) in turn. A core reset starts from -2.5 to 25 ns after the read's address phase
@@ -114,9 +121,12 @@ edge in steps of 0.25 ns (666 trials), a fabric reset in steps of 0.5 ns (168 tr
 trial one low phase of ``hclk`` is lengthened so that the edge ahead of the address phase falls 0, 222,
 444, 667 or 889 ps after a ``clk`` edge, and every start meets all five phases. In the burst parts each
 trial is a run of ten back-to-back reads of a pipelined master, which drives the next address phase
-during the data phase, over ``DEVLOAD``, ``ID`` and ``CH1_CTRL`` (0x00000001) in turn. The fabric reset
+during the data phase, over ``DEVLOAD``, ``ID`` and ``CH1_CTRL`` (0x00000001) in turn. A fabric reset
 starts 0 to 9.5 ns after ``u_ahb.req`` rises for the first read, in steps of 0.5 ns, at eight phases an
-eighth of a ``clk`` period apart. After each trial the testbench reads until an answer ends OKAY.
+eighth of a ``clk`` period apart (480 trials); a core reset starts 0 to 9.75 ns after that rise, in
+steps of 0.25 ns, at four phases a quarter of a ``clk`` period apart (640 trials). burst4 is the case
+of a core reset whose fall of readiness reaches the slave late, with plain synchronizers. After each
+trial the testbench reads until an answer ends OKAY.
 
 The testbench records the time of every change of the tag and the read data at the register block's
 outputs. At every rising edge of ``hclk`` where ``dut.u_ahb.ack_sync`` is high, the word must have last
@@ -124,54 +134,57 @@ changed at least 1,111 ps before, and a change at the edge itself counts as 0 ps
 numbers every rise of ``dut.u_csr.ack``, and the model of ``u_ahb.u_ack_sync`` carries the number through
 its two stages beside the value. At an edge where the slave takes the answer (``dut.u_ahb.take`` high),
 the pulse that the synchronized acknowledge shows must be the newest that the core raised, so an
-answer taken on an acknowledge left over from an earlier service fails. Each violation is printed as
-it happens. A part also fails when a read ends OKAY with a word other than the register's value, when
-an access has not ended after 200 ``hclk`` cycles, or when 40 reads after a trial give no OKAY. A read
-whose address phase the slave did not take out of reset, or that a fabric reset met, is not judged,
-because the slave in reset shows ready at once. Each part prints its figures per width and in total
-and ends with ``HANDSHAKE PASS`` or ``HANDSHAKE FAIL``, and the check passes when all five pass. It
-takes about a minute on five cores.
+answer taken on an acknowledge left over from an earlier service fails. In the same way it records
+every change of the request word at the slave's outputs (``req_tag``, ``req_address``, ``req_write``,
+``req_wdata``), and at every rising edge of ``clk`` where the register block captures a request
+(``u_csr.access_q`` idle and ``u_csr.req_sync`` high) the word must have last changed at least 1,111 ps
+before: a word still for the crossing's bound has crossed, however late within the bound, so the
+check covers any delay of the word's own paths. Each violation is printed as it happens.
+
+A part also fails when a read ends OKAY with a word other than the register's value, when an access
+has not ended after 200 ``hclk`` cycles, when 40 reads after a trial give no OKAY, or when a read ends
+with ERROR although no core reset held it at its address phase or met it before it ended, and its
+address phase came more than 30 ns after ``rst_n`` last rose (the interface's Resets table allows such
+an ERROR within 30 ns). A read whose address phase the slave did not take out of reset, or that a
+fabric reset met, is not judged on its word, because the slave in reset shows ready at once. Each part
+prints its figures per reset width and in total and ends with ``HANDSHAKE PASS`` or ``HANDSHAKE FAIL``,
+and the check passes when all seven pass. It takes about 2.5 minutes on seven cores.
 
 ``scripts/check_handshake.py --replace FOLDER`` runs the check with the files in ``FOLDER`` in place
-of the RTL files of the same name, as ``check_xreset.py`` does. ``tests/cases/handshake_left_over_ack``
-holds the slave and register block before the synchronized tag and the drain after a fabric reset.
-The figures below are from the check on the RTL of commit ``abf9022`` and with that folder:
+of the RTL files of the same name, as ``check_xreset.py`` does. Its bad inputs are three earlier forms
+of the slave and register block: ``tests/cases/handshake_answer_rewritten`` (the answer word rewritten
+while the slave can take it), ``tests/cases/handshake_left_over_ack`` (before the synchronized tag and
+the drain after a fabric reset) and ``tests/cases/handshake_core_reset_drop`` (before the drain after
+the core is seen not ready, with the tag restarted at 0 while the core is not ready). The figures
+below are from the check on the RTL of this commit and on the last two folders (run
+``handshake_core_reset``):
 
-=======  ==========  ==========  ==========  ===========  ===============  ===============
-Part     RTL         Edges       Answers     Violations   Taken on a       Closest change
-                     checked     taken                    left-over        before an edge,
-                                                          acknowledge      ps
-=======  ==========  ==========  ==========  ===========  ===============  ===============
-resets   abf9022     4,992       1,384       0            0                5,559
-burst0   abf9022     14,894      3,673       0            0                5,556
-burst1   abf9022     16,969      3,457       0            0                6,508
-burst2   abf9022     14,837      3,538       0            0                5,104
-burst3   abf9022     14,696      3,493       0            0                6,041
-resets   bad input   4,989       1,382       0            0                5,558
-burst0   bad input   14,634      3,673       90           122              836
-burst1   bad input   15,769      3,457       67           242              13
-burst2   bad input   14,181      3,531       123          121              6
-burst3   bad input   14,633      3,495       12           27               422
-=======  ==========  ==========  ==========  ===========  ===============  ===============
+==================  =======  =======  =======  ==========  =========  =====  ========  ========  =========
+RTL                 Part     Edges    Answers  Violations  Left-over  Wrong  Captures  Changing  ERROR
+                                      taken                takes      words  checked   captures  latest, ns
+==================  =======  =======  =======  ==========  =========  =====  ========  ========  =========
+mended              resets   5,011    1,396    0           0          0      1,526     0         8.3
+mended              burst0   37,268   9,600    0           0          0      10,122    0         12.8
+mended              burst1   41,605   8,955    0           0          0      9,614     0         18.8
+mended              burst2   37,546   9,377    0           0          0      9,990     0         13.3
+mended              burst3   37,413   9,356    0           0          0      10,002    0         14.0
+mended              burst4   37,515   9,606    0           0          0      10,247    0         13.8
+mended              burst5   37,561   9,384    0           0          0      10,059    0         18.7
+core_reset_drop     burst2   37,508   9,380    6           2          0      9,989     1         13.3
+core_reset_drop     burst4   36,738   9,592    132         148        16     10,560    50        13.8
+core_reset_drop     burst5   37,295   9,400    162         157        0      10,288    27        18.7
+left_over_ack       burst0   36,735   9,572    90          122        0      10,252    0
+left_over_ack       burst4   36,303   9,592    250         314        16     10,582    50
+==================  =======  =======  =======  ==========  =========  =====  ========  ========  =========
 
-In the bad input the slave lowers its request on a left-over acknowledge after the core has taken it
-and raises it again with the same tag, so the core serves each later request twice, and the slave
-takes the answer of the second service on the synchronized pulse of the first. All its reads still
-end with the right word, because the simulation takes the new word. The 4 ns pulses give no
-violation in either RTL.
+ERROR latest is the latest address phase, after ``rst_n`` rose, of a read that ended with ERROR though
+no core reset held or met it. The other parts of the bad inputs pass in ``core_reset_drop`` (resets,
+burst0, burst1, burst3) and fail in ``left_over_ack`` (all burst parts). In ``core_reset_drop`` the slave
+raises the next request before the answer to one that it dropped on a late not-ready has passed, and
+gives it the dropped request's tag, so that answer is taken for it; burst4 reads another register's
+value with OKAY 16 times.
 
-The slave waits six ``hclk`` periods after a fabric reset before it raises a request
-(``DRAIN_CYCLES``). With the wait set to other values in the same RTL, the check gives:
-
-=========  =============================================================  ======
-Wait       Parts that fail                                                Result
-=========  =============================================================  ======
-0          burst0 to burst3 (closest change 1 ps, 301 left-over takes)    fail
-1          burst1 (closest change 281 ps, 39 left-over takes)             fail
-2, 3, 6    none                                                           pass
-=========  =============================================================  ======
-
-The check does not cover writes or the request word that crosses the other way.
+The check does not cover writes.
 
 Equivalence of the pick rewrite
 -------------------------------
@@ -397,6 +410,11 @@ Check                 Bad input                                                 
                       without the synchronized tag and the drain after a fabric   left-over acknowledge,
                       reset                                                       one within 1,111 ps of a
                                                                                   change, part burst0 fails
+``handshake-check``   ``handshake_core_reset_drop/mtp_ahb_slave.sv``: the slave   OKAY reads of another
+                      without the drain after it sees the core not ready, which   register's value, request
+                      restarts its tag at 0 meanwhile                             captured within 1,111 ps
+                                                                                  of a change, left-over
+                                                                                  takes, part burst4 fails
 ``scan-sim``          ``scan_broken_chain.v`` and ``.txt``: 8 short chains,       chains 3 and 6 wrong, the
                       chain 3 skips a flop, chain 6 has an inverter in a link     other six right
 ``clamp-check``       ``clamp_faults.v`` and ``.place``: one good crossing and    6 violations, one per

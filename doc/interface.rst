@@ -321,13 +321,23 @@ Event                       Behaviour
                             transfer is taken. A register write that had already been passed to the core
                             side may or may not take effect. Link traffic is not affected.
 ``hresetn`` rises           The slave takes a transfer from the third ``hclk`` edge after. A register
-                            access taken before the ninth edge waits (``ahb_hreadyout`` low) and
+                            access taken before the tenth edge waits (``ahb_hreadyout`` low) and
                             crosses to the core side at that edge, so that an access which the reset
                             cut has left the core side first.
 AHB access in core reset    An access in core reset, or met by one, ends with an ERROR response. An
                             access whose answer the slave takes within two ``hclk`` periods and one
                             ``clk`` period after the core reset starts may instead end with OKAY and
-                            its own read data (a write then has taken effect before the reset).
+                            its own read data (a write then has taken effect before the reset). An
+                            access whose address phase the slave takes up to 30 ns after ``rst_n``
+                            rises may also end with ERROR, though the reset neither held nor met it:
+                            the slave learns of a core reset only through its readiness synchronizer,
+                            and the core is ready again only once it has seen the request that the
+                            reset met fall (a write so ended may have taken effect). After the slave
+                            has seen the core not ready, an access crosses to the core side no
+                            earlier than the seventh ``hclk`` edge after the last edge at which it
+                            saw the core not ready, and waits until then, so that the answer to a
+                            request that the slave dropped has passed first. An answer is never
+                            taken for another access than its own.
 ==========================  ==========================================================================
 
 Registers

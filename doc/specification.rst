@@ -76,11 +76,17 @@ the core's readiness back. The core is not ready from a core reset until the req
 request carries a one-bit tag, which the core returns as the answer's tag. That tag changes one core
 period before the acknowledge rises and stays until a period after it falls, and the slave takes an
 answer only when the synchronized acknowledge and tag both show its own request, so an acknowledge
-left over from a request that a reset cut is never taken. After a fabric reset the slave raises no
-request until eight ``hclk`` periods after the request fell, by which time the core has answered a
-request that the reset cut and that answer has passed the synchronizer. The core then serves each
-request once. The tag, address and write data are held stable in registers while the request
-crosses, and the read data from their load, when the acknowledge rises, until the next request.
+left over from a request that a reset cut is never taken. A request that the slave drops without its
+answer, at a fabric reset or when it sees the core not ready, may already have been taken by the
+core, which is ready again as soon as it sees the request low. The slave then raises no request
+before the tenth ``hclk`` edge after ``hresetn`` rises, or the seventh after the last edge at which it
+saw the core not ready, seven periods or more after it dropped the request, by which time the core
+has answered the dropped request and that answer has passed the synchronizer. The core then serves each request once. The tag changes
+only when the slave takes a transfer for the core, so a new request never carries the tag of one
+that was dropped; it starts from 0 in a fabric reset, two ``hclk`` periods or more after the request
+fell. The tag, address and write data are held stable in registers while the request crosses and
+while the core may still capture a dropped request, and the read data from their load, when the
+acknowledge rises, until the next request.
 ``pwr_ch1_good`` enters the core domain through a two-flop synchronizer. Each crossing is bounded to
 one core period, 1.111 ns, and the answer's tag to half of one, so that a new tag reaches its
 synchronizer before the acknowledge that goes with it.

@@ -125,6 +125,11 @@ foreach inst [$block getInsts] {
 # looked for global routes of changed nets in a database loaded after detailed routing, found only
 # part of one net's route, and stopped (RSZ-0074). Unchanged nets keep their extracted parasitics.
 remove_fillers
+
+# The register handshake mend, in gates (flow/rtl_eco.patch); its new cells are legalized and routed
+# below with the repair's
+source $::env(MTP_FLOW)/eco_function.tcl
+
 est::set_parasitics_src placement
 set_dont_use [mtp::setting DONT_USE_CELLS]
 mtp::delay_reset_pins

@@ -1,7 +1,14 @@
 # Physical flow through placement
 
 FLOW_BUILD ?= build/flow
-FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+
+# The layout is built from the RTL as it stood before the register handshake mend, and carries that
+# mend as a functional ECO (flow/eco_function.tcl) on its routed database. flow/rtl_eco.patch is the
+# mend; make takes it back out of a copy of rtl/, and that copy is what synthesis reads. The digests
+# name the copies as rtl/..., so the stages run again only when the content changes.
+FLOW_ECO_PATCH = flow/rtl_eco.patch
+flow_frozen = $(FLOW_BUILD)/frozen
+FLOW_RTL ?= $(addprefix $(flow_frozen)/,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC ?= constraints/mtp_func.sdc
 FLOW_CORES = 4
 
@@ -11,7 +18,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 flow_work = $(abspath $(FLOW_BUILD))
 flow_results = $(FLOW_BUILD)/results/asap7/mtp/base
 flow_stamps = $(FLOW_BUILD)/stamps
-flow_settings = $(FLOW_RTL) | $(FLOW_SDC) | $(FLOW_CORES) | $(FLOW_DONT_USE)
+flow_settings = $(patsubst $(flow_frozen)/%,%,$(FLOW_RTL)) | $(FLOW_SDC) | $(FLOW_CORES) | $(FLOW_DONT_USE)
 
 # Clock tree, routing and finishing run on more threads; both counts are fixed, so that runs repeat
 FLOW_LATE_CORES = 8
@@ -30,18 +37,30 @@ flow_place_inputs = $(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.
 flow_late_common = flow/config.mk flow/setup.tcl flow/domains.tcl flow/wire_rc.tcl $(FLOW_SDC)
 flow_cts_inputs = $(flow_results)/3_place.odb $(flow_late_common) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clocks.tcl
 flow_route_inputs = $(flow_results)/4_cts.odb $(flow_late_common) flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
-flow_eco_inputs = $(flow_late_common) flow/eco.tcl flow/eco_route.tcl flow/eco_detail.tcl flow/reports.tcl flow/finish.mk flow/finish_pre.tcl flow/finish_post.tcl
+flow_eco_inputs = $(flow_late_common) $(FLOW_ECO_PATCH) flow/eco_function.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_detail.tcl flow/reports.tcl flow/finish.mk flow/finish_pre.tcl flow/finish_post.tcl
 flow_vt_inputs = $(flow_late_common) flow/eco_vt_extract.tcl flow/eco_vt.tcl flow/reports.tcl flow/finish.mk flow/finish_pre.tcl flow/finish_post.tcl
 flow_finish_inputs = $(flow_results)/5_route.odb $(flow_late_common) flow/finish.mk flow/finish_pre.tcl flow/finish_post.tcl flow/reports.tcl flow/layout_image.tcl flow/ir_maps.tcl
 
 # Renew a stage's input digest only when its content changes, so that make dates follow content
 define flow_digest
 	@mkdir -p $(@D)
-	@{ md5sum $(1) && echo '$(flow_settings)'; } > $@.new
+	@{ md5sum $(1) | sed 's|  $(flow_frozen)/|  |' && echo '$(flow_settings)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: synth floorplan place place-global cts grt route finish eco-grt eco vt flow-always
+.PHONY: synth floorplan place place-global cts grt route finish eco-grt eco vt flow-always flow-frozen-rtl
+
+# The RTL of the layout: rtl/ with the mend taken out. A copy is written only where its content
+# changed. A patch that no longer applies stops the build.
+flow-frozen-rtl:
+	@rm -rf $(flow_frozen).new && mkdir -p $(flow_frozen).new/rtl $(flow_frozen)/rtl
+	@cp rtl/*.sv $(flow_frozen).new/rtl/
+	@cd $(flow_frozen).new && patch --quiet --reverse --strip=1 --no-backup-if-mismatch < $(CURDIR)/$(FLOW_ECO_PATCH) \
+	  || { echo "flow: $(FLOW_ECO_PATCH) does not come out of rtl/"; exit 1; }
+	@for file in $(flow_frozen).new/rtl/*.sv; do \
+	  cmp -s $$file $(flow_frozen)/rtl/$${file##*/} || cp $$file $(flow_frozen)/rtl/; \
+	done
+	@rm -rf $(flow_frozen).new
 
 FLOW_ORFS_LATE = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(FLOW_LATE_CORES),$(FLOW_ORFS))
 
@@ -54,7 +73,7 @@ synth: $(flow_stamps)/synth.done
 floorplan: $(flow_stamps)/floorplan.done
 place: $(flow_stamps)/place.done
 
-$(flow_stamps)/synth.digest: flow-always
+$(flow_stamps)/synth.digest: flow-always flow-frozen-rtl
 	$(call flow_digest,$(flow_synth_inputs))
 
 $(flow_stamps)/floorplan.digest: $(flow_stamps)/synth.done flow-always
@@ -102,6 +121,26 @@ $(flow_stamps)/place.done: $(flow_stamps)/place.digest
 	$(FLOW_ORFS) do-3_6_place_repair_timing
 	cp $(flow_results)/3_6_place_repair_timing.odb $(flow_results)/3_place.odb
 	rm -f $(flow_stamps)/place_global.done $(flow_stamps)/place_legal.done
+	touch $@
+
+# Synthesis of rtl/ as it stands, mend included, for sign-off's equivalence check of the layout
+# (files.synth). Its stamp follows the same content digest as the flow's synthesis.
+RESYNTH_BUILD ?= build/resynth
+resynth_stamps = $(RESYNTH_BUILD)/stamps
+resynth_rtl = $(sort $(wildcard rtl/*.sv))
+resynth_inputs = $(resynth_rtl) flow/config.mk flow/synth.mk flow/setup.tcl
+
+.PHONY: resynth
+resynth: $(resynth_stamps)/synth.done
+
+$(resynth_stamps)/synth.digest: flow-always
+	@mkdir -p $(@D)
+	@{ md5sum $(resynth_inputs) && echo '$(resynth_rtl) | $(FLOW_DONT_USE)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "resynth: inputs changed"; fi
+
+$(resynth_stamps)/synth.done: $(resynth_stamps)/synth.digest
+	$(subst WORK_HOME=$(flow_work),WORK_HOME=$(abspath $(RESYNTH_BUILD)),$(subst VERILOG_FILES="$(abspath $(FLOW_RTL))",VERILOG_FILES="$(abspath $(resynth_rtl))",$(FLOW_ORFS))) clean_synth
+	$(subst WORK_HOME=$(flow_work),WORK_HOME=$(abspath $(RESYNTH_BUILD)),$(subst VERILOG_FILES="$(abspath $(FLOW_RTL))",VERILOG_FILES="$(abspath $(resynth_rtl))",$(FLOW_ORFS))) synth
 	touch $@
 
 cts: $(flow_stamps)/cts.done

@@ -22,5 +22,5 @@ early:
 	$(SIGNOFF_RUN) --early $(EARLY_DATABASE) -j 4
 
 # Run every check, with the feed points made again from this build's floorplan
-signoff-full: $(flow_stamps)/finish.done power-sources
+signoff-full: $(flow_stamps)/finish.done $(resynth_stamps)/synth.done power-sources
 	$(SIGNOFF_RUN) -j 8

@@ -39,7 +39,8 @@ module mtp_ahb_slave (
   localparam logic [1:0] STATE_WAIT = 2'd2;
   localparam logic [1:0] STATE_ERROR = 2'd3;
 
-  // hclk periods after a fabric reset before the first request is raised
+  // hclk periods after a fabric reset, or after the core was last seen not ready, before a request is
+  // raised
   localparam int DRAIN_CYCLES = 6;
 
   logic [1:0]  state_q;
@@ -88,19 +89,25 @@ module mtp_ahb_slave (
   // after, so the two always show the same service, and the data of that service was loaded when its
   // acknowledge rose, two hclk periods or more before the taking edge. An acknowledge left over from
   // a request that a reset cut carries the other tag, and the request is lowered until that
-  // acknowledge falls.
+  // acknowledge falls; the drain below keeps such an acknowledge from reaching a later request.
   assign issue = core_alive & (((state_q == STATE_IDLE) & start & size_ok & ~ahb_hwrite) | (state_q == STATE_WDATA));
   assign take = (state_q == STATE_WAIT) & core_alive & req_q & ack_sync & (ack_tag_sync == tag_q);
 
-  // A fabric reset can cut a request that the core has taken or is about to take. The core sees the
-  // request fall up to three core periods late, may answer it meanwhile, and lowers that acknowledge
-  // a period later; the fall then passes the synchronizer in up to three hclk periods, under 15 ns
-  // after the request fell. The slave raises no request until DRAIN_CYCLES hclk periods after the
-  // reset ends, eight or more after the request fell, so that the cut request's answer has come and
-  // gone first. The core then serves each request once, and its answer never changes while the
-  // slave can take it.
+  // A reset can cut a request that the core has taken or is about to take: a fabric reset, or a core
+  // reset that the slave learns of late, through u_core_sync, when the core may already be ready
+  // again and have taken the next request. The core sees the request fall up to three core periods
+  // late, may answer it meanwhile, and lowers that acknowledge a period later; the fall then passes
+  // the synchronizer in up to three hclk periods, under 15 ns after the request fell. So the slave
+  // raises no request until DRAIN_CYCLES hclk periods after it last sees the core not ready, and
+  // DRAIN_CYCLES + 1 after a fabric reset ends, seven or more after it dropped the request, and the
+  // cut request's answer has come and gone first. The core then serves each request once, and its
+  // answer never changes while the slave can take it. In a fabric reset the count holds
+  // DRAIN_CYCLES + 1 from the edge after the one where the request was seen low; that value
+  // restarts the tag.
   always_ff @(posedge hclk) begin
     if (~rst_n) begin
+      drain_q <= req_q ? 3'(DRAIN_CYCLES) : 3'(DRAIN_CYCLES + 1);
+    end else if (~core_alive) begin
       drain_q <= 3'(DRAIN_CYCLES);
     end else if (~drained) begin
       drain_q <= drain_q - 3'd1;
@@ -109,10 +116,12 @@ module mtp_ahb_slave (
 
   assign drained = drain_q == 3'd0;
 
-  // Give each request a new tag. The tag survives a fabric reset, so that a new request never
-  // matches the answer to one that the reset cut, and starts from 0 while the core is not ready.
+  // Give each request a new tag. The tag changes only when the slave takes a transfer that goes to
+  // the core, never while the core may still capture a request that was dropped, so a new request
+  // never gets the tag of one that a reset cut. It starts from 0 only in a fabric reset, two hclk
+  // periods or more after the request fell.
   always_ff @(posedge hclk) begin
-    if (~core_alive) begin
+    if (~rst_n & (drain_q == 3'(DRAIN_CYCLES + 1))) begin
       tag_q <= 1'b0;
     end else if (rst_n & issue) begin
       tag_q <= ~tag_q;
@@ -180,9 +189,10 @@ module mtp_ahb_slave (
     end
   end
 
-  // Address and write data holding registers
+  // Address and write data holding registers, loaded only out of reset, so that they never change
+  // while the core may still capture a request that a fabric reset cut
   always_ff @(posedge hclk) begin
-    if (state_q == STATE_IDLE & start) begin
+    if (rst_n & (state_q == STATE_IDLE) & start) begin
       address_q <= ahb_haddr[11:2];
     end
     if (state_q == STATE_WDATA) begin

@@ -8,9 +8,12 @@ patience = 4
 
 [vars]
 flow_results = "build/flow/results/asap7/mtp/base"
+resynth_results = "build/resynth/results/asap7/mtp/base"
 
+# The layout carries the register handshake mend as a functional ECO, so the netlist that it is
+# compared with is the synthesis of rtl/ with the mend (make resynth)
 [files]
-synth = "$flow_results/1_2_yosys.v"
+synth = "$resynth_results/1_2_yosys.v"
 odb = "$flow_results/6_final.odb"
 gds = "$flow_results/6_final.gds"
 
