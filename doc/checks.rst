@@ -429,65 +429,48 @@ Check                 Bad input                                                 
 Last run
 --------
 
-``make -k checks`` ran as the last step of run ``eco_slew40`` (``make signoff`` on the build folder of
-run ``signoff_make_clean``, flow files of commit 8b9a175) on its final database after the timing ECO
-and the threshold-voltage stage (``6_final.odb``, 119,640 cells; runs/eco_slew40.rst).
+``make -k checks`` ran as the last step of run ``signoff_core_reset`` (``make signoff`` at commit
+de40bae) on its final database after the timing ECO with the functional ECO and the
+threshold-voltage stage (``6_final.odb``, 121,763 cells; runs/signoff_core_reset.rst).
 
 ===================  ==================================================================  =========
 Check                Figures                                                             Result
 ===================  ==================================================================  =========
 ``xreset``           4,346 samples over 400 cycles, 0 unknown; ``ch1_reset`` fell at     pass
                      58 ns (RTL)
-``scan-sim``         8 chains of 2,555 to 2,556, 2,109 and 78 flops; every compared      pass
-                     bit right
-``clamp-check``      31,213 cells in the switched domain; 609 nets leave it through      pass
+``handshake-check``  all seven parts (figures above)                                     pass
+``scan-sim``         8 chains of 2,568 (five), 2,109 (two) and 84 flops; every           pass
+                     compared bit right
+``clamp-check``      31,715 cells in the switched domain; 609 nets leave it through      pass
                      609 clamps
-``xprop``            31,738 nets forced unknown at 427 ns; all 180 requests answered,    pass
-                     94 on channel 0 after the loss; 54 unknown events in both runs,
-                     0 caused by the forcing
-``vt-report``        14.8% SLVT of the logic cells, utilization 54.6%                    pass
+``xprop``            32,207 nets forced unknown at 445 ns; all 180 requests answered,    pass
+                     94 on channel 0 after the loss; 54 unknown events in both
+                     runs, 0 caused by the forcing
+``vt-report``        14.0% SLVT of the logic cells, utilization 55.0%                    pass
+``clock-tree-check`` ``clk`` registers too far from their domain's mean (below)          fail
 ===================  ==================================================================  =========
 
-In run ``signoff_make_clean`` (commit ffb02e5, 118,392 cells, before the threshold-voltage stage)
-the same checks passed with 14.7% SLVT, utilization 54.2%, 30,727 cells in the switched domain,
-609 nets through 609 clamps and 31,270 nets forced unknown.
-
-``clock-tree-check`` was added after run ``eco_slew40``. It ran on the same final database with the
-SPEF of the sign-off run ``eco_slew40_record`` (``make clock-tree-check`` with ``FLOW_BUILD`` set to
-that build). It took 2 min 39 s and, beside a routing run, 3 min 6 s for the three corners, 52 to
-67 s and about 2.2 GB a session. It failed then on the registers of both domains together, which
-were held to the same bound at that time; that group is now reported without a bound:
+``clock-tree-check`` read the SPEF of that sign-off run, in a session per corner of about a minute,
+with all 2,269 clock drivers on extracted wires:
 
 ==============================  ====================  ========================  =======================  =========
 Group                           Skew, ps              Farthest from the         Insertion at SS, ps      Result
                                 (SS / TT / FF)        mean, ps (SS / TT / FF)   (min / mean / max)
 ==============================  ====================  ========================  =======================  =========
-``clk`` PD_TOP registers        86.9 / 72.1 / 64.5    +45.9 / +39.7 / +37.1     331.1 / 372.1 / 418.0    pass
-``clk`` PD_CH1 registers        90.3 / 76.0 / 67.6    +51.8 / +46.5 / +43.2     402.8 / 441.3 / 493.1    pass
-``clk`` registers of both       162.0 / 116.6 / 91.8  +103.8 / +74.9 / +59.1    331.1 / 389.3 / 493.1    reported
-``clk`` PD_TOP macros           25.1 / 19.2 / 15.6    -17.7 / -15.4 / -13.8     354.4 / 368.4 / 379.5    pass
-``clk`` PD_CH1 macros           17.8 / 17.1 / 16.6    +22.5 / +19.4 / +17.6     446.0 / 453.9 / 463.9    pass
-``hclk`` PD_TOP registers       3.8 / 3.4 / 3.2       -2.3 / -2.0 / -1.8        70.5 / 72.9 / 74.3       pass
+``clk`` PD_TOP registers        125.3 / 109.4 / 98.7  +87.0 / +79.0 / +72.6     342.9 / 381.3 / 468.2    fail
+``clk`` PD_CH1 registers        107.7 / 92.6 / 83.6   +70.7 / +64.1 / +60.1     377.0 / 414.0 / 484.7    fail
+``clk`` registers of both       141.8 / 109.4 / 98.7  +95.4 / +75.7 / +71.8     342.9 / 389.4 / 484.7    reported
+``clk`` PD_TOP macros           11.3 / 9.5 / 8.9      +8.3 / +6.2 / +5.6        378.3 / 384.9 / 389.6    pass
+``clk`` PD_CH1 macros           12.5 / 10.4 / 9.2     +12.7 / +8.8 / +6.4       414.2 / 420.8 / 426.7    pass
+``hclk`` PD_TOP registers       2.6 / 2.7 / 2.9       +1.5 / +1.5 / +1.6        74.4 / 75.6 / 77.1       pass
 ==============================  ====================  ========================  =======================  =========
 
-The groups contain 12,779, 4,218 and 16,997 ``clk`` registers, 6 clock pins on each domain's five
-macros and 80 ``hclk`` registers, and all 2,309 clock drivers have extracted wires. The macro figures
-are estimates. Each domain's tree is within the bound on its own, but the registers of PD_CH1 arrive
-69.3 ps later on average at SS than those of PD_TOP (441.3 against 372.1 ps), so the two together
-spread over 162.0 ps. The mean of all ``clk`` registers (389.3, 290.1 and 235.8 ps) and the skew at
-SS equal sign-off's clock arrival and clock skew figures of that run.
+The groups contain 12,842, 4,218 and 17,060 ``clk`` registers, 6 clock pins on each domain's five
+macros and 86 ``hclk`` registers. The macro figures are estimates. The late registers are internal
+ones, which no step after the route balances (signoff/pending). The database of run
+``signoff_handshake`` gave the same results within 1 ps; in run ``eco_slew40`` both register groups
+passed (+45.9 and +51.8 ps at SS).
 
-``checks-selftest`` ran on the same database with all six cases, which failed as they should
-(5 min 44 s). Earlier, in run ``signoff_packed`` on the finished database before the ECO, the checks
-passed with 14.6% SLVT, 54.3% utilization, 30,672 cells in the switched domain and 31,215 nets
-forced unknown.
-
-The final database after the ECO of run ``eco_reroute`` (RTL of commit 74b5b06, 116,983 cells) passed
-the same checks with 15.3% SLVT, 54.5% utilization, 29,223 cells in the switched domain and 29,743
-nets forced unknown.
-
-The database before the ECO (run ``finish_clean``, 115,489 cells) passed the same checks with 15.4%
-SLVT, 54.3% utilization, 28,734 cells in the switched domain, 29,349 nets forced unknown.
-
-The placed database of run ``place_repaired`` gave the same results earlier (17.2% SLVT, 52.1%
-utilization, 27,016 cells in the switched domain).
+``checks-selftest`` last ran on all of the cases it had then on the final database of run
+``eco_slew40``, where each failed as it should; its three handshake cases ran again on the RTL of commit de40bae and
+failed as they should (run ``handshake_core_reset``).

@@ -75,3 +75,4 @@ signoff_closure,2026-12-24,50e659d,"make vt in a clean clone with an empty build
 handshake_left_over,2026-12-24,1f1061a,"make handshake-check with burst parts and the synchronizer model (crossing delays, 100 ps metastable window), on the RTL of 782025d and abf9022 and on abf9022 with drains of 0 to 3; signoff --only lock,design,bench,coverage,mutants on abf9022",,,,,,,,"before the mend the four burst parts fail (closest change 6 ps before a taking edge, 512 answers taken on a left-over acknowledge); after it all five parts pass (closest 5,104 ps); drain 0 and 1 fail, 2, 3 and 6 pass; bench 16 of 16, coverage 100% lines, mutants 27 of 30 and 19 of 20 (runs/handshake_left_over.rst)"
 signoff_handshake,2026-12-24,260c0cd,"make vt in a clean clone from the floorplan (synchronized answer tag, drain after a fabric reset, tag bound 555 ps), then make signoff --record in the same clone at ece5435",12.0,0,2.3,0,0,16421,121754,"SIGNOFF OPEN: 26 passed; electrical open, 20/18/23 slew pins at SS/TT/FF in channel 1 buffers; goals pass, die_area_um2 54,839 (at most 54,850); slack 66/66; port skew 30.6/30.5/31.2 ps; clock slew 28.1 ps; drop 1.206/1.737/2.144%; checks: vt-report pass (utilization 55.0%), clock-tree fails on PD_TOP +87.9 and PD_CH1 +69.8 ps (runs/signoff_handshake.rst)"
 handshake_core_reset,2026-12-25,c32c8c5,"make handshake-check with core resets in the burst parts and parts burst4 and burst5, on the slave of 3ce12c1, on the mended slave and on handshake_left_over_ack; the functional ECO on the finished database of signoff_handshake against make resynth with signoff --only equiv,rtl; signoff --only lock,design,bench,coverage,mutants on the mended RTL",,,,,,,,"before the mend burst2, burst4 and burst5 fail (burst4: 16 OKAY reads of another register, 148 left-over takes, 50 captures of a changing request word, closest 276 ps); after it all seven parts pass, latest late ERROR 18.8 ns after rst_n rose (bound 30 ns); ECO equiv 6/6 and rtl 6/6, equiv fails without the ECO; bench 16/16, coverage and mutants pass with survivors 3, 6, 18, 98 (runs/handshake_core_reset.rst)"
+signoff_core_reset,2026-12-25,de40bae,"make vt on the build folder of signoff_handshake (timing ECO with the functional ECO of the register handshake mend, threshold-voltage stage; earlier stages kept by their digests), then make signoff --record on de40bae with make resynth",11.8,0,2.7,0,0,16421,121763,"SIGNOFF OPEN: 27 passed; electrical open, 14/17/34 slew pins at SS/TT/FF in channel 1 buffers; equiv 6/6 against the mended RTL, rtl 6/6; goals pass, die_area_um2 54,839 (at most 54,850); slack 66/66; port skew 31.3/31.0/31.6 ps; clock slew 27.6 ps; drop 1.206/1.737/2.144%; checks: handshake (seven parts) and vt-report pass, clock-tree fails on PD_TOP +87.0 and PD_CH1 +70.7 ps (runs/signoff_core_reset.rst)"
