@@ -29,6 +29,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function: vectors
+	$(MAKE) xreset
 	$(MAKE) handshake-check
 	$(MAKE) bench-ci
 

@@ -3265,6 +3265,59 @@ module mtp_tb;
     trial_end();
   endtask
 
+  // Edges of clk from the first falling edge that sees pwr_ch1_good high to the first that sees
+  // ch1_reset low, in a power-up that is under way or about to start
+  task automatic measure_power_up(input string what, output int edges);
+    int waited;
+    waited = 0;
+    while (pwr_ch1_good !== 1'b1 && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    edges = 0;
+    while (ch1_reset !== 1'b0 && edges < 3000) begin
+      @(negedge clk);
+      edges++;
+    end
+    if (waited >= 3000 || edges >= 3000)
+      fail($sformatf("%s: channel 1 did not come on (pwr_ch1_good %b, ch1_reset %b)", what, pwr_ch1_good, ch1_reset));
+  endtask
+
+  // A core reset sets CH1_CTRL.enable to 1, so channel 1 powers up again as soon as the reset ends.
+  // Each power-up must hold ch1_reset as long as one that started from OFF, also when the reset
+  // before it cut a power-up at any edge of its ramp, from power-good rising to past ch1_reset
+  // falling.
+  task automatic resets_in_power_up();
+    int reference;
+    int edges;
+    int misses;
+    $display("resets: core resets at each edge of a channel 1 power-up");
+    wait_ch1_on("before the power-up trials");
+    core_reset(8, "core reset before the power-up trials");
+    measure_power_up("power-up from OFF", reference);
+    $display("  ch1_reset falls %0d edges after pwr_ch1_good rises in a power-up from OFF", reference);
+    if (reference < 16) fail($sformatf("ch1_reset fell %0d edges after pwr_ch1_good rose, fewer than 16", reference));
+    misses = 0;
+    for (int offset = 0; offset <= reference + 2; offset++) begin
+      core_reset(8, "core reset to start a power-up");
+      while (pwr_ch1_good !== 1'b1) @(negedge clk);
+      repeat (offset) @(negedge clk);
+      core_reset(8, $sformatf("core reset %0d edges into a power-up", offset));
+      measure_power_up($sformatf("power-up after a core reset %0d edges into the last", offset), edges);
+      $display("  core reset %0d edges after pwr_ch1_good rose: the next power-up takes %0d edges", offset, edges);
+      if (edges != reference) begin
+        misses++;
+        rule_fail($sformatf("ch1_reset fell %0d edges after pwr_ch1_good rose in the power-up after a core reset %0d edges into the last, %0d from OFF",
+                            edges, offset, reference));
+      end
+    end
+    $display("  %0d power-ups after a cut one, %0d with another length", reference + 3, misses);
+    wait_ch1_on("power-up after the power-up trials");
+    program_ranges();
+    random_traffic(100, 5, 0);
+    wait_idle(3000, "traffic after the power-up trials");
+  endtask
+
   task automatic reset_sweeps();
     realtime fabric_widths [9];
     realtime core_widths [12];
@@ -3479,6 +3532,7 @@ module mtp_tb;
     random_traffic(150, 5, 0);
     wait_idle(3000, "final traffic");
 
+    resets_in_power_up();
     reset_sweeps();
   endtask
 
