@@ -28,7 +28,7 @@ Target                Checks                                                    
 ====================  ===================================================================  =================
 
 ``make checks`` runs all seven. ``xreset`` and ``handshake-check`` need only the RTL, and CI runs
-``handshake-check`` (``make ci-function``); the others need a layout database. Every script prints its progress and ends with a line such as
+both (``make ci-function``); the others need a layout database. Every script prints its progress and ends with a line such as
 ``CLAMP PASS`` or ``CLAMP FAIL``. A check that cannot run, because a tool, file, register or report
 line is missing, a line cannot be read, or a tool times out, ends with its FAIL line and a non-zero
 exit code.
@@ -72,7 +72,10 @@ unknown, and also when ``ch1_reset`` never falls, because the clamped channel 1 
 have been seen open.
 
 The check leaves out data outputs, which may be unknown until first loaded, and resets in mid-traffic,
-which the top-level bench covers.
+which the top-level bench runs (``test=resets``). Because registers start unknown here and at zero
+in the bench's Verilator build, a register that a reset leaves at its old value can show here as an
+unknown that the bench does not see: with the reset of channel 1's power-up counter removed, channel 1
+never leaves reset and the check fails (run ``bench_power_up_resets``).
 
 Register handshake check
 ------------------------

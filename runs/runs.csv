@@ -76,3 +76,4 @@ handshake_left_over,2026-12-24,1f1061a,"make handshake-check with burst parts an
 signoff_handshake,2026-12-24,260c0cd,"make vt in a clean clone from the floorplan (synchronized answer tag, drain after a fabric reset, tag bound 555 ps), then make signoff --record in the same clone at ece5435",12.0,0,2.3,0,0,16421,121754,"SIGNOFF OPEN: 26 passed; electrical open, 20/18/23 slew pins at SS/TT/FF in channel 1 buffers; goals pass, die_area_um2 54,839 (at most 54,850); slack 66/66; port skew 30.6/30.5/31.2 ps; clock slew 28.1 ps; drop 1.206/1.737/2.144%; checks: vt-report pass (utilization 55.0%), clock-tree fails on PD_TOP +87.9 and PD_CH1 +69.8 ps (runs/signoff_handshake.rst)"
 handshake_core_reset,2026-12-25,c32c8c5,"make handshake-check with core resets in the burst parts and parts burst4 and burst5, on the slave of 3ce12c1, on the mended slave and on handshake_left_over_ack; the functional ECO on the finished database of signoff_handshake against make resynth with signoff --only equiv,rtl; signoff --only lock,design,bench,coverage,mutants on the mended RTL",,,,,,,,"before the mend burst2, burst4 and burst5 fail (burst4: 16 OKAY reads of another register, 148 left-over takes, 50 captures of a changing request word, closest 276 ps); after it all seven parts pass, latest late ERROR 18.8 ns after rst_n rose (bound 30 ns); ECO equiv 6/6 and rtl 6/6, equiv fails without the ECO; bench 16/16, coverage and mutants pass with survivors 3, 6, 18, 98 (runs/handshake_core_reset.rst)"
 signoff_core_reset,2026-12-25,de40bae,"make vt on the build folder of signoff_handshake (timing ECO with the functional ECO of the register handshake mend, threshold-voltage stage; earlier stages kept by their digests), then make signoff --record on de40bae with make resynth",11.8,0,2.7,0,0,16421,121763,"SIGNOFF OPEN: 27 passed; electrical open, 14/17/34 slew pins at SS/TT/FF in channel 1 buffers; equiv 6/6 against the mended RTL, rtl 6/6; goals pass, die_area_um2 54,839 (at most 54,850); slack 66/66; port skew 31.3/31.0/31.6 ps; clock slew 27.6 ps; drop 1.206/1.737/2.144%; checks: handshake (seven parts) and vt-report pass, clock-tree fails on PD_TOP +87.0 and PD_CH1 +70.7 ps (runs/signoff_core_reset.rst)"
+bench_power_up_resets,2026-12-26,50f3be3,"test=resets with core resets at each edge of a channel 1 power-up, on rtl/ and on rtl/ with the ramp counter's reset removed; make xreset on both; make resynth and signoff --only gatesim; .ci/run on a clean clone",,,,,,,,"rtl/: 23 trials at 20 edges, BENCH PASS; without the counter's reset 16 trials at 19 to 4 edges, BENCH FAIL, and XRESET FAIL; gatesim 12 of 13 items, all synthesized-netlist runs pass, final netlist not run (no final database); CI 25 min 52 s, bench 16/16, coverage 100%/99.825%, mutants 27/30 and 19/20 (runs/bench_power_up_resets.rst)"

@@ -50,7 +50,7 @@ figures rest on the typical-only SRAM timing and are estimates.
 | Die area | at most 54,850 um2 | 54,839 um2, met (266.544 x 205.740 um, outline at 52% of the synthesized area of the layout's RTL, 108,501 cells; the mended RTL synthesizes to 108,496) | `signoff_core_reset` |
 | Bench coverage | 90% | 100% of lines, 99.8% of branches (sign-off's coverage check) | `signoff_core_reset` |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `signoff_core_reset` |
-| CI time | about 20 minutes | 23 min 27 s on a clean clone of commit de40bae with an empty HOME, beside the sign-off of run `signoff_core_reset` | `.ci/run` |
+| CI time | about 20 minutes | 25 min 52 s on a clean clone of commit 50f3be3 with an empty HOME, beside a synthesis and a gatesim run for its first 8 minutes (23 min 27 s at commit de40bae) | `.ci/run` |
 
 ## Using it
 
@@ -59,7 +59,7 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3. `make help` li
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | what CI runs: `make ci`, the reference model's vectors, the register handshake check and the bench with coverage and mutants beside the flow through global placement and its legalization after the domain step (`make place-legal`), then the floorplan check and `signoff --early` on that database (about 20 minutes on a clean clone, most of it synthesis and placement) |
+| `.ci/run` | what CI runs: `make ci`, the reference model's vectors, the reset check, the register handshake check and the bench with coverage and mutants beside the flow through global placement and its legalization after the domain step (`make place-legal`), then the floorplan check and `signoff --early` on that database (about 20 minutes on a clean clone, most of it synthesis and placement) |
 | `make bench` | `signoff` lock, design and bench checks on the RTL |
 | `make model` | the Murphi protocol models (outside CI, needs the `rumur` package) |
 | `make synth floorplan place cts grt route finish eco vt` | the flow stage by stage, into build/flow; each stage reruns when the content of its inputs changes (`make eco-grt` stops the ECO before its detailed route) |
@@ -124,10 +124,13 @@ Closed:
   for the same check with core resets (commit de40bae, run `handshake_core_reset`).
 - Testbench: 12 runs pass, every accepted request held to 227 counted cycles from acceptance to
   answer (run `bench_wait_limit`), with an AHB-Lite monitor in every run, 49 fabric-reset and 148
-  core-reset trials around register reads, and rail losses with 1 to 8 held writes (run
-  `bench_register_faults`). Bench, coverage (100% of lines, 99.8% of branches), mutants (27 of 30, 19 of 20) and
-  gatesim (24 of 24 items, on the synthesized and the final netlist) pass in the sign-off of run
-  `signoff_core_reset`.
+  core-reset trials around register reads, rail losses with 1 to 8 held writes (run
+  `bench_register_faults`), and core resets at each of 23 edges of a channel 1 power-up, each
+  followed by a power-up as long as one from OFF (run `bench_power_up_resets`). Bench, coverage
+  (100% of lines, 99.8% of branches), mutants (27 of 30, 19 of 20) and gatesim (24 of 24 items, on
+  the synthesized and the final netlist) pass in the sign-off of run `signoff_core_reset`. With the
+  power-up step, bench, coverage and mutants pass with the same figures in CI, and gatesim passes on
+  the synthesized netlist; the final netlist has not been simulated with that step.
 - Register handshake check (`make handshake-check`, in CI): the answer word never changed within
   1,111 ps of an `hclk` edge at which the slave could take it, the request word never within
   1,111 ps of a `clk` edge at which the core captured it, no answer was taken on a left-over
